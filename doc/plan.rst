@@ -1,0 +1,483 @@
+RAW encoder specification
+=========================
+
+The RAW encoder compresses the Bayer stream of a cinema camera SoC. It takes
+haloed slices of 12-bit RGGB pixels from a fabric read port, reconstructs
+green, transforms and codes 8 x 8 blocks in eight identical lane tiles, and
+sends one variable-length coded slice every 300 cycles to a write DMA. A rate
+controller holds the output near a configured bit rate. The block runs at
+1.125 GHz (889 ps) at the SS corner, which covers 8K DCI raw at 100 frames
+per second (34,560 slices a frame, 1.04 G cycles a second).
+
+The design has two levels. ``rawenc_lane`` is hardened once and placed eight
+times. ``rawenc`` is the top, which holds staging, reconstruction, the row
+bus, the ten SRAMs, the rate controller, the merger and the configuration
+ring. Ports and registers are given in the RAW encoder interface. The reference
+model follows this text and fixes every rounding, so the output is
+bit-exact.
+
+Data flow
+---------
+
+Slices
+~~~~~~
+
+A slice is 16 rows by 64 columns of RGGB pixels, red at interior row 0,
+column 0. It arrives with a one-pixel halo as 18 x 66 = 1,188 pixels in
+raster order, four pixels to a 64-bit beat (pixel ``p`` of a beat in bits
+``16p+11`` to ``16p``). The upper four bits of each pixel field are ignored.
+A slice is exactly 297 beats, and the 297th carries ``in_last``.
+
+Framing is checked beat by beat. An ``in_last`` before beat 297 drops the
+partial slice. A 297th beat without ``in_last`` drops that beat and every
+following beat up to and including the next ``in_last``. Either case sets
+the sticky framing error in the status, and the next beat starts a clean
+slice. A dropped slice produces no output and does not move the rate
+controller.
+
+We write ``X(i, j)`` for the pixel at interior row ``i`` and column ``j``,
+with ``i`` from -1 to 16 and ``j`` from -1 to 64, so that haloed row
+``i + 1`` and haloed column ``j + 1`` hold it. A site is red where ``i`` and
+``j`` are both even, blue where both are odd, and green elsewhere.
+
+Staging
+~~~~~~~
+
+Two fakeram_256x128 SRAMs hold one slice each, in ping-pong. Each haloed row
+takes nine 128-bit words of eight 16-bit pixel fields (pixel ``c`` of the
+row in word ``c / 8``, field ``c mod 8``, bits ``16f+11`` to ``16f``), so a
+slice fills addresses 0 to 161 (row ``r`` at ``9r`` to ``9r + 8``). Because
+66 is not a multiple of four, a beat can hold the end of one row and the
+start of the next. The last word of a row holds two pixels, and its other
+fields are written as zero. A slice is handed to reconstruction when its
+297th beat is written, and the other buffer then takes the next slice.
+``in_ready`` is low only while both buffers hold slices that reconstruction
+has not finished reading.
+
+Green reconstruction
+~~~~~~~~~~~~~~~~~~~~
+
+Green at a green site is the pixel. At a red or blue site the two gradients
+are
+
+* ``dH = |X(i, j-1) - X(i, j+1)|``
+* ``dV = |X(i-1, j) - X(i+1, j)|``
+
+and green is interpolated along the smaller one:
+
+* ``dH < dV``: ``G = (X(i, j-1) + X(i, j+1) + 1) >> 1``
+* ``dV < dH``: ``G = (X(i-1, j) + X(i+1, j) + 1) >> 1``
+* equal: ``G = (X(i, j-1) + X(i, j+1) + X(i-1, j) + X(i+1, j) + 2) >> 2``
+
+All four neighbours of a red or blue site are green sites, including halo
+pixels.
+
+Planes
+~~~~~~
+
+Three planes go to the lanes as signed 13-bit samples:
+
+=========  =======  =====================================  ===========
+Plane      Code     Sample                                 Range
+=========  =======  =====================================  ===========
+Green      0        ``G(i, j) - 2048``, 16 x 64            -2048..2047
+R-G        1        ``X(2a, 2b) - G(2a, 2b)``, 8 x 32      -4095..4095
+B-G        2        ``X(2a+1, 2b+1) - G(2a+1, 2b+1)``      -4095..4095
+=========  =======  =====================================  ===========
+
+Plane code 3 is never sent. The green plane has 16 blocks of 8 x 8 (block
+row 0 or 1, block column 0 to 7), and each chroma plane has four (block
+column 0 to 3).
+
+Distribution
+~~~~~~~~~~~~
+
+Lane ``k`` codes green blocks ``(0, k)`` and ``(1, k)`` and one chroma
+block: R-G block ``k`` for ``k < 4``, B-G block ``k - 4`` for ``k >= 4``. A
+transfer on the row bus is eight samples of one block row with its plane
+code, and a valid for one lane. For each interior row ``i`` from 0 to 15,
+reconstruction makes twelve transfers in this order:
+
+#. green row ``i``, columns ``8k`` to ``8k + 7``, to lane ``k``, for ``k``
+   from 0 to 7;
+#. for even ``i``, R-G row ``i / 2``, columns ``8m`` to ``8m + 7``, to lane
+   ``m``, for ``m`` from 0 to 3;
+#. for odd ``i``, B-G row ``(i - 1) / 2``, columns ``8m`` to ``8m + 7``, to
+   lane ``m + 4``, for ``m`` from 0 to 3.
+
+That is 192 transfers a slice at one a cycle, and every lane receives 24 rows
+(16 green, 8 chroma), one green row every 12 cycles. The distributor starts a
+slice only when every lane shows room for a whole slice (``row_room``), and
+the 192 transfers of a slice then go out without a stall.
+
+Lane
+----
+
+A lane receives rows, transforms each block, and codes it once it holds the
+slice's scale. It codes the blocks of a slice in the order green block row
+0, green block row 1, chroma, and every block the same way.
+
+Rows go through the row pass into one of two transpose stores (green and
+chroma). The column pass moves a completed block into a coefficient store of
+three block slots, from which the coder reads in zigzag order. ``row_room``
+is high while both transpose stores are empty and at least one coefficient
+slot is free. The green block of block row 0, which has to leave its
+transpose store before the next green row arrives, then always finds a free
+slot, and the other two blocks wait in their transpose stores for slots if
+they must. The third slot lets a lane that the merger has stalled for a whole
+63-word drain keep one slice a 300 cycles.
+
+Transform
+~~~~~~~~~
+
+The 8-point DCT-II uses the integer matrix ``A`` below (row ``u``, column
+``x``).
+
+====  ====  ====  ====  ====  ====  ====  ====  ====
+u     x=0   1     2     3     4     5     6     7
+====  ====  ====  ====  ====  ====  ====  ====  ====
+0     64    64    64    64    64    64    64    64
+1     89    75    50    18    -18   -50   -75   -89
+2     83    36    -36   -83   -83   -36   36    83
+3     75    -18   -89   -50   50    89    18    -75
+4     64    -64   -64   64    64    -64   -64   64
+5     50    -89   18    75    -75   -18   89    -50
+6     36    -83   83    -36   -36   83    -83   36
+7     18    -50   75    -89   89    -75   50    -18
+====  ====  ====  ====  ====  ====  ====  ====  ====
+
+For a block ``s[y][x]`` (``y`` the row within the block) the row pass gives
+``h[y][u] = (sum_x A[u][x] * s[y][x] + 32) >> 6`` and the column pass gives
+``c[v][u] = (sum_y A[v][y] * h[y][u] + 256) >> 9``. Shifts are arithmetic
+(floor). Every ``h`` and ``c`` lies in -32760..32760 and is kept in 16 bits.
+The row pass handles one row a cycle as it arrives. The column pass reads
+one column ``u`` of a completed block a cycle, so a green block leaves its
+transpose store in 8 of the 12 cycles before the lane's next green row
+arrives.
+
+Quantization
+~~~~~~~~~~~~
+
+Each plane has a fixed weight matrix, by ``d = u + v``:
+
+=========  =========================  ===========
+Plane      ``w[v][u]``                Range
+=========  =========================  ===========
+Green      ``32 - 2d``                32..4
+R-G        ``24 - (3d >> 1)``         24..3
+B-G        ``20 - d``                 20..6
+=========  =========================  ===========
+
+With the slice's scale value ``sv`` (12 bits, from the scale table), a
+coefficient ``c`` quantizes to
+
+* ``f = (w[v][u] * sv) >> 6``
+* ``a = (|c| * f + 8192) >> 14``
+* ``q = a`` for ``c >= 0``, ``q = -a`` for ``c < 0``
+
+so that ``|q| <= 4093``. A larger ``sv`` gives a finer step. ``w = 16`` and
+``sv = 4096`` would give a step of 16.
+
+Scan and code
+~~~~~~~~~~~~~
+
+Coefficients are coded in the JPEG zigzag order over ``(v, u)``, 64 a block.
+Each quantized value is mapped to ``m = 2q`` for ``q >= 0`` and
+``m = -2q - 1`` otherwise (``m <= 8185``, 13 bits), and coded with the
+current Rice parameter ``k`` (0 to 7). With ``t = m >> k``:
+
+=================  ===============================================  ==============
+Case               Code, first bit first                            Length
+=================  ===============================================  ==============
+Rice, ``t < 3``    ``t`` ones, a zero, the ``k`` low bits of ``m``  ``t + 1 + k``
+Exp-Golomb         ``111``, ``z`` zeros, ``e + 2^k`` in             ``4 + k + 2z``
+                   ``k + z + 1`` bits
+Escape             ``11100000``, ``m`` in 13 bits                   21
+=================  ===============================================  ==============
+
+For ``t >= 3`` the code uses ``e = m - 3 * 2^k`` and ``z`` such that
+``e + 2^k`` has ``k + z + 1`` significant bits. It is the exp-Golomb code of
+order ``k`` when ``z <= 4``, and the escape otherwise. No code is longer than
+21 bits, so a block takes at most 1,344 bits and a lane's slice at most 63
+words.
+
+The Rice parameter starts each block at 7 for the first (DC) coefficient and
+is 2 for the second. From the second coefficient on, after coding ``m``:
+
+* ``k`` falls by one when ``t = 0`` and ``k > 0``;
+* ``k`` rises by one when ``t >= 2`` and ``k < 7``;
+* otherwise it stays.
+
+Packing
+~~~~~~~
+
+A lane's codes form one bit stream a slice, which is packed into 64-bit words
+first bit into bit 63. The last word of a slice is padded with zeros, and a
+slice's data therefore starts on a word boundary. The lane's bit count for
+the slice is the sum of its code lengths, before padding.
+
+Estimators
+~~~~~~~~~~
+
+A lane has ``E`` estimators (``E = 4``). Estimator ``j`` quantizes and codes
+the same coefficients as the coder with the candidate scale value ``cv_j``
+that came with the slice's scale, and counts the bits. The count is exact for
+the current slice at that scale and serves as the estimate for the next. The
+candidates are the table entries at the current index plus ``-2``, ``-1``,
+``+1`` and ``+2``, clamped to 0..31 (for other ``E``, offsets ``-E/2`` to
+``-1`` and ``+1`` to ``+E/2``). In constant-quality mode the estimators are
+clock-gated and report zero.
+
+Lane buffers and merger
+-----------------------
+
+Each lane writes its words into its own fakeram7_128x64 at the top, in two
+slots of 64 words, slice by slice. The merger reads first at the single port,
+and the lane's words wait in a four-word write queue. While the queue holds
+two words or more, the lane stalls its coder and estimators (``word_stall``),
+which the coder's 108 idle cycles a slice absorb. A lane starts coding a
+slice only when the slot it will write is free.
+
+For each slice the merger sends a two-word header and then the data of lanes
+0 to 7, one word a cycle, with ``out_last`` on the final word.
+
+=====  ===========  ==========================================
+Word   Bits         Field
+=====  ===========  ==========================================
+0      6k+5:6k      words of lane ``k`` (1 to 63), ``k`` = 0..7
+0      52:48        scale index of the slice
+0      63:53        zero
+1      23:0         fullness ``F`` after the slice
+1      35:24        scale value of the slice
+1      63:36        zero
+=====  ===========  ==========================================
+
+A slice takes 2 + the sum of lane words, at most 506 words. Every slice of up
+to 300 words keeps up at one slice per 300 cycles. Larger ones back up
+through the lane buffers, the lanes, the distributor and staging to
+``in_ready``.
+
+Rate control
+------------
+
+Configuration
+~~~~~~~~~~~~~
+
+The working configuration holds the mode (constant bitrate or constant
+quality), an index (initial in constant bitrate, held in constant quality),
+the drain ``D`` in bits a slice (16 bits), the thresholds ``TL`` and ``TH``
+(24 bits each) and the scale table of 32 entries of 12 bits. The default
+table is ``min(4095, floor(4096 * 2^(-e/4)))``:
+
+4095, 3444, 2896, 2435, 2048, 1722, 1448, 1217, 1024, 861, 724, 608, 512,
+430, 362, 304, 256, 215, 181, 152, 128, 107, 90, 76, 64, 53, 45, 38, 32, 26,
+22, 19.
+
+Decision
+~~~~~~~~
+
+The controller makes one decision for each slice. The decision for slice
+``n + 1`` starts once all eight lanes have reported slice ``n``, and goes
+through these steps:
+
+#. A configuration that has arrived over the ring since the last decision
+   becomes the working configuration.
+#. The slice's size counts whole words and the header,
+   ``S = 64 * sum_k ceil(b_k / 64) + 128``, from the lane bit counts ``b_k``.
+   Each candidate's estimate ``S_j`` is formed the same way.
+#. The net count ``N = S - D`` (25-bit signed) is registered, and
+   ``F = min(max(F + N, 0), 2^24 - 1)``.
+#. The budget is ``B = D - (D >> 3)`` when ``F > TH``, ``B = D + (D >> 3)``
+   when ``F < TL``, and ``B = D`` otherwise (``F`` as just updated).
+#. In constant-quality mode the next index is the configured one. In
+   constant-bitrate mode it is the configured one when the previous decision
+   was in constant-quality mode. Otherwise the current index ``i`` with size
+   ``S`` and each candidate index ``clamp(i + d_j)`` with ``S_j`` are
+   compared with ``B``. The next index is the smallest of those whose size is
+   at most ``B``, or the largest of them if none is.
+#. The scale value ``table[index]`` and the candidate values
+   ``table[clamp(index + d_j)]`` go to every lane with the slice tag.
+
+After a core reset, the first decision is made when the configuration has
+been reloaded over the ring. It takes the configured index, and ``F`` is
+zero. A configuration that arrives before the decision for slice ``n + 1``
+governs slice ``n + 1`` and the net count of slice ``n``. One that arrives
+later governs slice ``n + 2``.
+
+Because the lane counts include padding and the header, ``F`` tracks the
+real output buffer, and a drain of ``D`` bits holds the output at ``D``
+bits a slice on average.
+
+The scale round trip
+~~~~~~~~~~~~~~~~~~~~
+
+The loop from a lane's last code to the new scale in force in every lane is
+at most 10 cycles.
+
+=======  =====================================================
+Cycle    Step
+=======  =====================================================
+0        last lane's final code leaves its coder
+1        lane count and estimates final in the lane's outputs
+2        captured at the band centre
+3 to 4   word rounding and adder trees, net count registered
+5        fullness accumulator (single-cycle loop)
+6        scale decision
+7        scale table read, values registered
+8        captured in every lane, in force
+=======  =====================================================
+
+A lane quantizes a slice only once it holds that slice's scale, which it
+tells by the tag. A lane that catches up after backpressure therefore never
+codes with the previous slice's scale.
+
+Header latency
+~~~~~~~~~~~~~~
+
+The header leaves within 450 cycles of the slice's last input beat whenever
+slices fit the output rate.
+
+==============================================  ======  =======
+Step from the last input beat                   Cycles  Ends at
+==============================================  ======  =======
+Buffer swap and first reads                     3       3
+Row window fill and reconstruction pipeline     22      25
+192 transfers                                   192     217
+Row bus to the far column, lane input register  5       222
+Row and column passes of the last two blocks    20      242
+Quantize, zigzag and code the last two blocks   132     374
+Packer flush, lane length                       4       378
+Coder stall behind merger reads, at most        51      429
+Header out                                      3       432
+==============================================  ======  =======
+
+The previous slice's data must have drained first. At 300 words a slice it
+drains at about cycle 400, so the stall row sets the bound.
+
+Clocks, resets and modes
+------------------------
+
+======== ======== ================================= ==========================
+Clock    Port     Period                            Domain
+======== ======== ================================= ==========================
+clk      clk      0.889 ns (func), 10 ns (shift)    everything but the ring
+ring_clk ring_clk 10 ns                             register ring, asynchronous
+======== ======== ================================= ==========================
+
+``rst_n`` is asynchronous. It passes a two-flop synchronizer, and the
+internal core reset lasts four cycles more. All registers reset
+synchronously, because the kit's scan flops have no reset pin, and the core
+reset opens every clock gate so that gated registers see it. The
+synchronized reset forces ``in_ready`` and ``out_valid`` low in the same
+cycle. A core reset alone abandons slices in flight, including a partly sent
+output slice, so the write DMA's stream must be reset with ``rst_n``. Beats
+taken in the synchronizer's two cycles are dropped with the slice. ``F`` goes
+to zero, and the core raises a reload request that holds until a
+configuration has arrived. The first slice after the reset is coded only
+after the reload, at the configured index.
+
+``ring_rst_n`` is synchronous to ``ring_clk`` and timed like the other ring
+ports, so a strobe in the first cycle after it is taken. A ring reset alone
+returns the chain and the ring registers to their defaults and can only
+withdraw a pending request. The core keeps its working configuration, and
+traffic is not disturbed.
+
+The modes are ``func`` and ``shift``. In shift, ``test_mode`` and
+``scan_en`` are 1 and both clocks run at 100 MHz. Every flop is a scan flop.
+Chains hold one clock each, none is longer than 2,000 flops, and none ends
+on a synchronizer's first stage. Each lane has four chains, the top four
+more, and the ring one, which makes 37. In test mode the core reset comes
+straight from ``rst_n``. Each lane clock-gates its transform, coder and
+estimators by activity and mode through a gate whose test enable is
+``test_mode``.
+
+Timing
+------
+
+Two single-cycle loops set the clock. The fullness accumulator adds the
+registered 25-bit net count to the 24-bit ``F`` and saturates. Each lane's
+packer adds a code length of at most 21 to its 6-bit bit pointer and shifts
+the code into the 64-bit word by that pointer, whose bits fan out across the
+shifter. Both are reported at SS, timed flat across the hierarchy. Other long
+paths (the quantizer and estimator multipliers, the transform, the adder
+trees, the row bus) are pipelined in the RTL.
+
+Every port and tile signal is registered at both ends. At the tile boundary
+each side has half the period, 444 ps. The top's port budgets are 355 ps
+outside at the input stream and 310 ps at the output stream, each way, and
+5 ns for the ring and test ports, all counted from the mean clock arrival at
+the registers. Uncertainty is 27 ps for setup and 8 ps for hold, with 5% OCV
+on cells and nets and 10% on the SRAMs, whose views are typical only. Every
+figure through an SRAM is therefore an estimate. LVT is the base flavour,
+and SLVT stays under 32% of the cells at each level.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle with data flowing west to east. The tiles stand in
+two rows of four, north row unmirrored with pins south, south row mirrored
+(MX) with pins north, so that every tile pin faces a horizontal band between
+the rows and all top logic lies on one west-to-east line.
+
+::
+
+   west                                                         east
+   +--------+---------+--+---------+--+---------+--+---------+--+
+   | stage0 | lane 0  |ch| lane 1  |ch| lane 2  |ch| lane 3  |  |
+   +--------+---------+--+---------+--+---------+--+---------+--+
+   in ->  staging, recon | band: row bus, code SRAMs, ring     -> out
+   +--------+---------+--+---------+--+---------+--+---------+--+
+   | stage1 | lane 4  |ch| lane 5  |ch| lane 6  |ch| lane 7  |  |
+   +--------+---------+--+---------+--+---------+--+---------+--+
+                clk, rst_n, ring and test pins (south, centre)
+
+The two staging SRAMs stand at the west edge, mirrored so that their pins
+face east, one above and one below the band, and the input pins enter
+between them. The band carries the row bus east, with a register stage at
+each tile column, and holds the lane SRAMs of each column between its two
+tiles. The rate controller and the ring sit at the band's centre, within
+about 150 um of every tile, and the merger at the band's east end beside the
+output pins. Channels between tile columns are plain and at most 12 um wide.
+
+Sizes
+~~~~~
+
+A tile of about 3,950 um2 of cells (5,000 scan flops at 0.36 um2 and 21,000
+other cells at 0.10 um2) at 58% starting utilization needs about 6,800 um2,
+for example 83 x 82 um. The die is then 2 x 82 + 42 (band) = 206 um high and
+2 x 206 = 412 um wide, which is 48 um for the west region, 4 x 83 um for the
+tiles, 3 x 8 um for the channels and 8 um at the east. The staging SRAMs
+(16.72 x 84 um) leave a gap of about 34 um between them for the input pins.
+The first synthesis replaces these figures, and runs/ records the result.
+
+Clocks and power
+~~~~~~~~~~~~~~~~
+
+The clock enters at the south edge through the central channel and spreads
+from the band's centre, east and west, to the tiles' clock pins, the SRAMs
+and the top's flops, so that the port registers at both edges stay within
+30 ps of the mean arrival.
+
+Tiles route on M1 to M6 with supply pins on M6. The top routes signals up to
+M7, with power straps on M7 over the tiles to reach their M6 pins and on M8
+and M9 above. The 3% static drop is shared as 2% for the top and 1% inside a
+tile, with each 256x128 SRAM counted at 6 mW and each 128x64 at 3 mW.
+
+Size
+----
+
+============================================  ======  ====================  ======
+Lane unit                                     Cells   Top unit              Cells
+============================================  ======  ====================  ======
+Row input, two transpose stores               4,500   Staging               1,500
+DCT-II, row and column passes                 6,500   Reconstruction        5,500
+Coefficient store, zigzag read                3,000   Distributor, row bus  1,500
+Quantizer                                     1,500   Lane buffers (x8)     2,000
+Coder and packer                              2,500   Rate controller       2,000
+Estimators (4 x 1,600)                        6,400   Merger                1,500
+Control, clock gates                          1,600   Ring, synchronizers   3,000
+Lane                                          26,000  Top                   17,000
+============================================  ======  ====================  ======
+
+The number of estimators (2 to 6, planned 4) is set at the first synthesis to
+bring a lane nearest 26,000 cells.
