@@ -30,8 +30,8 @@ ring_si             in     1      ring_clk    chain input
 ring_so             out    1      ring_clk    chain output, chain bit 0
 test_mode           in     1      static      1 in scan test
 scan_en             in     1      clk         scan shift enable
-scan_in             in     37     clk         chain inputs
-scan_out            out    37     clk         chain outputs
+scan_in             in     38     clk         chain inputs
+scan_out            out    38     clk         chain outputs
 ==================  =====  =====  ==========  ==========================================
 
 All inputs are sampled at the rising edge of their clock, and all outputs
@@ -237,7 +237,7 @@ Lane tile ports
 ---------------
 
 Every signal is registered at both ends. ``E`` is the number of estimators
-(4).
+(6).
 
 =================  =====  ======  ================================================
 Port               Dir    Width   Use
@@ -267,7 +267,9 @@ count_bits         out    12      code bits of the slice, before padding
 count_estimates    out    12E     bits at candidate ``j`` in bits 12j+11:12j
 =================  =====  ======  ================================================
 
-The first slice after a reset has tag 0 and writes slot 0, and slices
+The lane registers ``rst_n`` once more, so it takes a transfer from the
+second rising edge after ``rst_n`` rises, and ``row_room`` stays 0 until
+then. The first slice after a reset has tag 0 and writes slot 0, and slices
 alternate from there. A lane codes a slice only when it holds a scale of the
 slice's tag and ``word_slot_free`` shows the slice's slot free. Its
 ``count_valid`` pulse comes one cycle after the slice's last code leaves the
@@ -278,7 +280,7 @@ Scan chains
 -----------
 
 Top chain ``4k + c`` (``c`` from 0 to 3) runs through lane ``k``'s chain
-``c``. Chains 32 to 35 hold the top's ``clk`` flops and chain 36 the ring's
+``c``. Chains 32 to 36 hold the top's ``clk`` flops and chain 37 the ring's
 ``ring_clk`` flops. Each chain shifts on the rising edge of its clock while
 ``scan_en`` is 1, and no chain is longer than 2,000 flops. The scan flops'
 outputs invert, so a chain may hold the complement of what was shifted in.

@@ -124,8 +124,8 @@ is high while both transpose stores are empty and at least one coefficient
 slot is free. The green block of block row 0, which has to leave its
 transpose store before the next green row arrives, then always finds a free
 slot, and the other two blocks wait in their transpose stores for slots if
-they must. The third slot lets a lane that the merger has stalled for a whole
-63-word drain keep one slice a 300 cycles.
+they must. The third slot lets a lane that the merger stalls while it drains
+a long lane of the previous slice still keep one slice a 300 cycles.
 
 Transform
 ~~~~~~~~~
@@ -171,19 +171,25 @@ B-G        ``20 - d``                 20..6
 With the slice's scale value ``sv`` (12 bits, from the scale table), a
 coefficient ``c`` quantizes to
 
-* ``f = (w[v][u] * sv) >> 6``
-* ``a = (|c| * f + 8192) >> 14``
+* ``f = (w[v][u] * sv) >> 3``
+* ``a = min((|c| * f + 8192) >> 14, 4095)``
 * ``q = a`` for ``c >= 0``, ``q = -a`` for ``c < 0``
 
-so that ``|q| <= 4093``. A larger ``sv`` gives a finer step. ``w = 16`` and
-``sv = 4096`` would give a step of 16.
+A larger ``sv`` gives a finer step. With ``w = 32`` and ``sv = 4095`` the
+step is about 1. The clamp at 4095 keeps the mapped value within the
+escape's 13-bit field, and it only acts at the finest steps (a white slice
+has a green DC coefficient of 16,376, which clamps). Note that the code
+bounds below (1,344 bits a block, 63 words a lane) are not reached by pixel
+data. The transform keeps the samples' energy, so the largest lane that
+full-scale noise gives at index 0 is about 49 words, and the largest slice
+about 391 words.
 
 Scan and code
 ~~~~~~~~~~~~~
 
 Coefficients are coded in the JPEG zigzag order over ``(v, u)``, 64 a block.
 Each quantized value is mapped to ``m = 2q`` for ``q >= 0`` and
-``m = -2q - 1`` otherwise (``m <= 8185``, 13 bits), and coded with the
+``m = -2q - 1`` otherwise (``m <= 8190``, 13 bits), and coded with the
 current Rice parameter ``k`` (0 to 7). With ``t = m >> k``:
 
 =================  ===============================================  ==============
@@ -219,14 +225,15 @@ the slice is the sum of its code lengths, before padding.
 Estimators
 ~~~~~~~~~~
 
-A lane has ``E`` estimators (``E = 4``). Estimator ``j`` quantizes and codes
-the same coefficients as the coder with the candidate scale value ``cv_j``
-that came with the slice's scale, and counts the bits. The count is exact for
-the current slice at that scale and serves as the estimate for the next. The
-candidates are the table entries at the current index plus ``-2``, ``-1``,
-``+1`` and ``+2``, clamped to 0..31 (for other ``E``, offsets ``-E/2`` to
-``-1`` and ``+1`` to ``+E/2``). In constant-quality mode the estimators are
-clock-gated and report zero.
+A lane has ``E`` estimators (``E = 6``, set at the first synthesis, see
+Size). Estimator ``j`` quantizes and codes the same coefficients as the coder
+with the candidate scale value ``cv_j`` that came with the slice's scale, and
+counts the bits. The count is exact for the current slice at that scale and
+serves as the estimate for the next. The candidates are the table entries at
+the current index plus ``-3``, ``-2``, ``-1``, ``+1``, ``+2`` and ``+3``,
+clamped to 0..31 (for another even ``E``, offsets ``-E/2`` to ``-1`` and
+``+1`` to ``+E/2``). In constant-quality mode the estimators are clock-gated
+and report zero.
 
 Lane buffers and merger
 -----------------------
@@ -385,8 +392,8 @@ traffic is not disturbed.
 The modes are ``func`` and ``shift``. In shift, ``test_mode`` and
 ``scan_en`` are 1 and both clocks run at 100 MHz. Every flop is a scan flop.
 Chains hold one clock each, none is longer than 2,000 flops, and none ends
-on a synchronizer's first stage. Each lane has four chains, the top four
-more, and the ring one, which makes 37. In test mode the core reset comes
+on a synchronizer's first stage. Each lane has four chains, the top's 8,300
+or so ``clk`` flops five more, and the ring one, which makes 38. In test mode the core reset comes
 straight from ``rst_n``. Each lane clock-gates its transform, coder and
 estimators by activity and mode through a gate whose test enable is
 ``test_mode``.

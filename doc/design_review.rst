@@ -1,0 +1,220 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+by reviewers who had no part in it and worked concrete cases through it. A
+second reading of the plan added the cases S1 to S5. Each finding below has
+the case that failed, its severity, the fix (or why there is none), and the
+test or run that covers it. Run names are those of the top-level testbench
+(``+test=NAME``). The status column says whether that cover has been run on
+the design as it stands.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - R1
+     - With lane writes first at the single-port lane SRAM, 296 to 300-word
+       slices lost 26 to 37 merger cycles a slice. Header latency grew to
+       503 cycles by the fourth slice and input slowed to about 330 cycles
+       a slice.
+     - serious
+     - The merger reads first, each lane buffer has a four-word write
+       queue, and the lane stalls its coder while two or more words wait.
+     - ``dense``: every header within 450 cycles, mean slice cycles at
+       most 300
+     - open
+   * - R2
+     - After backpressure was released, a lane's first block of slice
+       ``n + 1`` was ready at 316 cycles but the new scale came at 348, so
+       eight coefficients used the old scale.
+     - serious
+     - The scale carries a slice tag, and a lane quantizes a slice only
+       once it holds that slice's scale.
+     - ``backpressure`` (bit-exact through the catch-up); lane assertion
+     - open
+   * - R3
+     - The kit's fakeram_256x128 model ORs each write into the old word, so
+       staging read X or the OR of two slices and nothing matched.
+     - serious
+     - Overwrite models of both SRAMs of our own, used in every simulation.
+     - ``workload`` on RTL and netlists (both staging buffers many times)
+     - open
+   * - R4
+     - A ring reset cleared a request toggle that the core read as an
+       update. An update could change registers under the core's copy, the
+       reload had no handshake, and a second update while one was pending
+       was lost.
+     - serious
+     - Four-phase request with idle 0 on both sides, shadow applied at a
+       decision, reload through the same handshake, refusal and a flag for
+       an update while pending, pending bit in the status.
+     - ``ring_reset``, ``config`` (refused update), ``core_reset`` (reload)
+     - open
+   * - R5
+     - A core reset after beat 150, or one lost beat upstream, misframed
+       every later slice, and a reset mid-output left the DMA counting the
+       next slice's words as the old one's.
+     - serious
+     - A slice is exactly 297 beats ending with ``in_last``. An early
+       ``in_last`` drops the partial slice and a missing one drops beats up
+       to the next ``in_last``. The DMA's stream resets with ``rst_n``.
+     - ``framing``, ``core_reset`` (mid-slice and mid-output), following
+       slices bit-exact
+     - open
+   * - R6
+     - The activity flop closed the clock gate on the first edge, so gated
+       flops stayed X after power-up and kept a partial word after a core
+       reset.
+     - serious
+     - The core reset opens every clock gate and lasts four cycles after
+       the synchronizer.
+     - four-state reset simulation, including constant-quality mode;
+       ``core_reset``
+     - open
+   * - R7
+     - ``in_ready`` and ``out_valid`` cleared one cycle after the
+       synchronized reset, so a beat was taken while staging was in reset.
+     - serious
+     - The synchronized reset forces both low in the same cycle, and beats
+       taken in the synchronizer's two cycles are dropped with the slice.
+     - ``core_reset``: both signals checked in every reset cycle and a
+       transfer in the first cycle after
+     - open
+   * - R8
+     - The header table left out 11 to 15 cycles of pipeline stages.
+     - minor
+     - The table lists them.
+     - ``workload``: ``header_latency_cycles``
+     - open
+   * - R9
+     - At one coefficient a cycle a green block could not leave its
+       transpose store in the 12 cycles before the lane's next green row.
+     - minor
+     - The column pass takes one 8-point column a cycle.
+     - lane assertion that no row transfer stalls inside a slice
+     - open
+   * - R10
+     - Lanes 0 to 3 and 4 to 7 receive green and chroma rows in different
+       orders, and a lane could not pick the weight matrix.
+     - minor
+     - A 2-bit plane code goes with every transfer.
+     - bit-exact output in every run
+     - open
+   * - R11
+     - The floorplan sums did not close, and 3,600 um2 left about
+       0.085 um2 a combinational cell.
+     - minor
+     - Tile of about 3,950 um2 of cells at 58% (83 x 82 um), die
+       412 x 206 um as a stated sum.
+     - first synthesis and placement (runs/)
+     - open
+   * - R12
+     - A capture on the edge where ``F`` changed could read a mix of old
+       and new bits.
+     - minor
+     - The core keeps a status copy that changes only under its own
+       handshake.
+     - ``config``: a status capture after every slice of a stretch
+     - open
+   * - R13
+     - A synchronizer on ``ring_rst_n`` would ignore the first ring cycles
+       after the reset.
+     - minor
+     - ``ring_rst_n`` is synchronous to ``ring_clk`` and timed like the
+       other ring ports.
+     - ``ring_reset``: a configuration shifted in the first cycle after the
+       reset
+     - open
+   * - R14
+     - The first slice after a core reset used the default scale, set
+       before the reload.
+     - minor
+     - The first slice waits for the reload and uses the configured index.
+     - ``core_reset`` with a non-default initial index
+     - open
+   * - R15
+     - The claim that the kit ships a fakeram7_128x64 model.
+     - not taken
+     - Its Verilog is an empty black box, so we still need our own model.
+       Its Liberty and LEF are used as they are.
+     - as R3
+     - open
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - S1
+     - With a two-block coefficient store, one 63-word lane among 27 to
+       38-word lanes stalls its coder 51 cycles behind the merger, holds
+       both slots, and delays the next slice's transfers to about 360
+       cycles, so slices take about 335 cycles and headers pass 450.
+     - serious
+     - The coefficient store holds three blocks, and ``row_room`` needs only
+       one free slot and empty transpose stores.
+     - ``onelane``: 298-word slices with lane 4 at 63 words, headers within
+       450, mean slice cycles at most 300
+     - open
+   * - S2
+     - The top's IR-drop analysis sees only the SRAMs' 36 mW and none of
+       the tiles' current, so it can pass while the drop at the tile pins
+       is far higher.
+     - serious
+     - Each tile's power from its own sign-off run with the sustained
+       activity is applied at its supply pins in the top's analysis, and a
+       macro without power fails the run.
+     - top-level IR-drop run
+     - open
+   * - S3
+     - Lane counts left out padding and headers, about 380 bits a slice, so
+       a drain set to the channel's rate let the real buffer overflow
+       unseen in about 1.3 frames.
+     - serious
+     - Each lane's count is rounded up to whole words and the 128 header
+       bits are added, for the slice size and for every estimate.
+     - ``workload`` and ``saturate``: the fullness in every header against
+       the model
+     - open
+   * - S4
+     - A short ``rst_n`` pulse could fall between two ring clock edges, so a
+       ring that sampled the core reset raised no request and input hung.
+       After a ring reset the core could not reload its old working
+       configuration.
+     - serious
+     - The core reset sets a reload request level that holds until a
+       configuration arrives, and the ring answers it with its normal
+       request. The reload takes the ring registers as they stand,
+       defaults included.
+     - ``core_reset``: a one-cycle ``rst_n`` pulse, and a ring reset
+       during a reload
+     - open
+   * - S5
+     - The scale of the first slice after a settings change was undefined,
+       and a change from constant quality to constant bitrate used
+       estimates that the gated estimators never made.
+     - minor
+     - The boundary is the scale decision. Settings taken before the
+       decision for slice ``n + 1`` govern ``n + 1``, later ones ``n + 2``.
+       The first constant-bitrate slice after constant quality uses the
+       configured index.
+     - ``quality`` and ``config``
+     - open
