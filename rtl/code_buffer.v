@@ -170,9 +170,12 @@ module code_buffer (
             checking <= 1'b1;
 
     always @(posedge clk) begin
-        write_queue_overflow: assert (!(checking && !reset && word_valid && count == DEPTH && !pop));
-        word_for_a_slot_that_is_being_released: assert (!(checking && !reset && word_valid && release_now && release_slot_now == fill_slot));
-        more_than_63_words_in_a_slice: assert (!(checking && !reset && word_valid && fill_offset == 6'd63));
+        if (checking)
+            write_queue_overflow: assert (!(!reset && word_valid && count == DEPTH && !pop));
+        if (checking)
+            word_for_a_slot_that_is_being_released: assert (!(!reset && word_valid && release_now && release_slot_now == fill_slot));
+        if (checking)
+            more_than_63_words_in_a_slice: assert (!(!reset && word_valid && fill_offset == 6'd63));
     end
 
 endmodule

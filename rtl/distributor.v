@@ -158,8 +158,10 @@ module distributor (
             checking <= 1'b1;
 
     always @(posedge clk) begin
-        green_row_met_the_chroma_sequence: assert (!(checking && !reset && green_valid && chroma_active));
-        slice_started_while_a_lane_has_no_room: assert (!(checking && !reset && green_valid && green_first && green_column == 3'd0 && !(&room)));
+        if (checking)
+            green_row_met_the_chroma_sequence: assert (!(!reset && green_valid && chroma_active));
+        if (checking)
+            slice_started_while_a_lane_has_no_room: assert (!(!reset && green_valid && green_first && green_column == 3'd0 && !(&room)));
     end
 
 endmodule

@@ -233,11 +233,18 @@ module merger (
         end
     end
 
+    wire [64:0] port_word = load_port ? queue_word[queue_read] : {back_last, back_data};
+
     always @(posedge clk) begin
-        if (load_port)
-            {out_last, out_data} <= queue_word[queue_read];
-        else if (bypass)
-            {out_last, out_data} <= {back_last, back_data};
+        if (load_port || bypass)
+            out_data <= port_word[63:0];
+    end
+
+    always @(posedge clk) begin
+        if (reset)
+            out_last <= 1'b0;
+        else if (load_port || bypass)
+            out_last <= port_word[64];
     end
 
     assign out_valid = port_valid && port_enable;
@@ -252,12 +259,14 @@ module merger (
     integer check;
 
     always @(posedge clk) begin
-        output_queue_overflow: assert (!(checking && !reset && enqueue && queue_count == QUEUE_DEPTH && !load_port));
+        if (checking)
+            output_queue_overflow: assert (!(!reset && enqueue && queue_count == QUEUE_DEPTH && !load_port));
         if (checking && !reset && send_header0) begin
             for (check = 0; check < LANES; check = check + 1)
                 lane_has_an_empty_slice: assert (!(lengths[6 * check +: 6] == 6'd0));
         end
-        read_past_the_end_of_lane: assert (!(checking && !reset && send_data && offset >= lane_length));
+        if (checking)
+            read_past_the_end_of_lane: assert (!(!reset && send_data && offset >= lane_length));
     end
 
 endmodule

@@ -377,11 +377,16 @@ module rate_control #(
     end
 
     always @(posedge clk) begin
-        lane_reported_twice: assert (!(checking && !reset && |(count_valid & have)));
-        lane_report_during_a_decision: assert (!(checking && !reset && |count_valid && busy));
-        header_not_sent: assert (!(checking && !reset && full_valid && !full_first && header_valid[current_tag] && !header_release[current_tag]));
-        scale_late: assert (!(checking && !reset && trip[5] && !scale_valid));
-        counts_late: assert (!(checking && !reset && start && !start_first && !trip[0]));
+        if (checking)
+            lane_reported_twice: assert (!(!reset && |(count_valid & have)));
+        if (checking)
+            lane_report_during_a_decision: assert (!(!reset && |count_valid && busy));
+        if (checking)
+            header_not_sent: assert (!(!reset && full_valid && !full_first && header_valid[current_tag] && !header_release[current_tag]));
+        if (checking)
+            scale_late: assert (!(!reset && trip[5] && !scale_valid));
+        if (checking)
+            counts_late: assert (!(!reset && start && !start_first && !trip[0]));
     end
 
 endmodule

@@ -108,7 +108,8 @@ module rawenc (
             );
 
             always @(posedge clk)
-                staging_buffer_written_and_read_together: assert (!(checking && !core_reset && write_here && read_here));
+                if (checking)
+                    staging_buffer_written_and_read_together: assert (!(!core_reset && write_here && read_here));
         end
     endgenerate
 
