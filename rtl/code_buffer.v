@@ -136,7 +136,10 @@ module code_buffer (
                 word_slot_free[fill_slot] <= 1'b0;
                 if (word_last) begin
                     slot_done[fill_slot] <= 1'b1;
-                    slot_length[6 * fill_slot +: 6] <= filled;
+                    if (fill_slot)
+                        slot_length[11:6] <= filled;
+                    else
+                        slot_length[5:0] <= filled;
                     fill_slot <= !fill_slot;
                     fill_offset <= 6'd0;
                 end else begin
@@ -145,7 +148,10 @@ module code_buffer (
             end
 
             if (pop) begin
-                slot_written[6 * store_slot +: 6] <= stored;
+                if (store_slot)
+                    slot_written[11:6] <= stored;
+                else
+                    slot_written[5:0] <= stored;
                 if (head[64]) begin
                     store_slot <= !store_slot;
                     store_offset <= 6'd0;
@@ -157,7 +163,10 @@ module code_buffer (
             if (release_now) begin
                 word_slot_free[release_slot_now] <= 1'b1;
                 slot_done[release_slot_now] <= 1'b0;
-                slot_written[6 * release_slot_now +: 6] <= 6'd0;
+                if (release_slot_now)
+                    slot_written[11:6] <= 6'd0;
+                else
+                    slot_written[5:0] <= 6'd0;
             end
         end
     end

@@ -76,8 +76,6 @@ module rate_control #(
     wire       all_reported = &have_next;
     wire [7*SIZES-1:0] reported [0:LANES - 1];
 
-    integer k;
-    integer q;
 
     function [6:0] words_of;
         input [11:0] bits;
@@ -101,10 +99,12 @@ module rate_control #(
                 .gated_clk   (report_clk)
             );
 
-            always @(posedge report_clk) begin
+            always @(posedge report_clk)
                 words[6:0] <= words_of(count_bits_flat[12 * lane +: 12]);
-                for (q = 1; q < SIZES; q = q + 1)
-                    words[7 * q +: 7] <= words_of(count_estimates_flat[12 * (ESTIMATORS * lane + q - 1) +: 12]);
+
+            for (size = 1; size < SIZES; size = size + 1) begin : estimate
+                always @(posedge report_clk)
+                    words[7 * size +: 7] <= words_of(count_estimates_flat[12 * (ESTIMATORS * lane + size - 1) +: 12]);
             end
 
             assign reported[lane] = words;
@@ -220,14 +220,17 @@ module rate_control #(
         end
     end
 
+    integer fit;
+    integer slot;
+
     always @(posedge clk) begin
-        for (q = 0; q < SIZES; q = q + 1) begin
-            fits_low[q] <= size_words[q] <= limit_low;
-            fits_drain[q] <= size_words[q] <= limit_drain;
-            fits_high[q] <= size_words[q] <= limit_high;
+        for (fit = 0; fit < SIZES; fit = fit + 1) begin
+            fits_low[fit] <= size_words[fit] <= limit_low;
+            fits_drain[fit] <= size_words[fit] <= limit_drain;
+            fits_high[fit] <= size_words[fit] <= limit_high;
         end
-        for (k = 0; k < ESTIMATORS; k = k + 1)
-            candidates[k] <= candidate_index(current_index, k);
+        for (slot = 0; slot < ESTIMATORS; slot = slot + 1)
+            candidates[slot] <= candidate_index(current_index, slot);
     end
 
     // stage 6: budget from the new fullness, then the smallest index that fits
@@ -275,9 +278,15 @@ module rate_control #(
                 previous_cq <= config_mode == MODE_CQ;
                 if (!full_first) begin
                     header_valid[current_tag] <= 1'b1;
-                    header_index_flat[5 * current_tag +: 5] <= current_index;
-                    header_value_flat[12 * current_tag +: 12] <= current_value;
-                    header_fullness_flat[24 * current_tag +: 24] <= fullness;
+                    if (current_tag) begin
+                        header_index_flat[9:5] <= current_index;
+                        header_value_flat[23:12] <= current_value;
+                        header_fullness_flat[47:24] <= fullness;
+                    end else begin
+                        header_index_flat[4:0] <= current_index;
+                        header_value_flat[11:0] <= current_value;
+                        header_fullness_flat[23:0] <= fullness;
+                    end
                 end
             end
         end
@@ -312,6 +321,8 @@ module rate_control #(
         end
     end
 
+    integer out;
+
     always @(posedge clk) begin
         if (reset) begin
             scale_valid <= 1'b0;
@@ -328,8 +339,8 @@ module rate_control #(
                 scale_tag <= decide_first ? 1'b0 : !current_tag;
                 scale_estimate <= !decide_cq;
                 scale_value <= window[HALF];
-                for (k = 0; k < ESTIMATORS; k = k + 1)
-                    scale_candidates[12 * k +: 12] <= k < HALF ? window[k] : window[k + 1];
+                for (out = 0; out < ESTIMATORS; out = out + 1)
+                    scale_candidates[12 * out +: 12] <= out < HALF ? window[out] : window[out + 1];
                 current_index <= next_index;
                 current_value <= window[HALF];
                 current_tag <= decide_first ? 1'b0 : !current_tag;
