@@ -32,7 +32,7 @@ First review
        queue, and the lane stalls its coder while two or more words wait.
      - ``dense``: every header within 450 cycles, mean slice cycles at
        most 300
-     - open
+     - passes on RTL: 297 cycles a slice, headers within 415
    * - R2
      - After backpressure was released, a lane's first block of slice
        ``n + 1`` was ready at 316 cycles but the new scale came at 348, so
@@ -41,14 +41,14 @@ First review
      - The scale carries a slice tag, and a lane quantizes a slice only
        once it holds that slice's scale.
      - ``backpressure`` (bit-exact through the catch-up); lane assertion
-     - open
+     - passes on RTL
    * - R3
      - The kit's fakeram_256x128 model ORs each write into the old word, so
        staging read X or the OR of two slices and nothing matched.
      - serious
      - Overwrite models of both SRAMs of our own, used in every simulation.
      - ``workload`` on RTL and netlists (both staging buffers many times)
-     - open
+     - passes on RTL; netlists not yet run
    * - R4
      - A ring reset cleared a request toggle that the core read as an
        update. An update could change registers under the core's copy, the
@@ -59,7 +59,7 @@ First review
        decision, reload through the same handshake, refusal and a flag for
        an update while pending, pending bit in the status.
      - ``ring_reset``, ``config`` (refused update), ``core_reset`` (reload)
-     - open
+     - passes on RTL
    * - R5
      - A core reset after beat 150, or one lost beat upstream, misframed
        every later slice, and a reset mid-output left the DMA counting the
@@ -70,7 +70,7 @@ First review
        to the next ``in_last``. The DMA's stream resets with ``rst_n``.
      - ``framing``, ``core_reset`` (mid-slice and mid-output), following
        slices bit-exact
-     - open
+     - passes on RTL
    * - R6
      - The activity flop closed the clock gate on the first edge, so gated
        flops stayed X after power-up and kept a partial word after a core
@@ -80,7 +80,7 @@ First review
        the synchronizer.
      - four-state reset simulation, including constant-quality mode;
        ``core_reset``
-     - open
+     - passes on RTL (reset check and ``core_reset``)
    * - R7
      - ``in_ready`` and ``out_valid`` cleared one cycle after the
        synchronized reset, so a beat was taken while staging was in reset.
@@ -89,27 +89,27 @@ First review
        taken in the synchronizer's two cycles are dropped with the slice.
      - ``core_reset``: both signals checked in every reset cycle and a
        transfer in the first cycle after
-     - open
+     - passes on RTL
    * - R8
      - The header table left out 11 to 15 cycles of pipeline stages.
      - minor
      - The table lists them.
      - ``workload``: ``header_latency_cycles``
-     - open
+     - passes on RTL: 407 cycles
    * - R9
      - At one coefficient a cycle a green block could not leave its
        transpose store in the 12 cycles before the lane's next green row.
      - minor
      - The column pass takes one 8-point column a cycle.
      - lane assertion that no row transfer stalls inside a slice
-     - open
+     - assertion never fired in any run
    * - R10
      - Lanes 0 to 3 and 4 to 7 receive green and chroma rows in different
        orders, and a lane could not pick the weight matrix.
      - minor
      - A 2-bit plane code goes with every transfer.
      - bit-exact output in every run
-     - open
+     - passes on RTL
    * - R11
      - The floorplan sums did not close, and 3,600 um2 left about
        0.085 um2 a combinational cell.
@@ -117,7 +117,7 @@ First review
      - Tile of about 3,950 um2 of cells at 58% (83 x 82 um), die
        412 x 206 um as a stated sum.
      - first synthesis and placement (runs/)
-     - open
+     - done (lane-syn-1, lane-place-1, top-place-1)
    * - R12
      - A capture on the edge where ``F`` changed could read a mix of old
        and new bits.
@@ -125,7 +125,7 @@ First review
      - The core keeps a status copy that changes only under its own
        handshake.
      - ``config``: a status capture after every slice of a stretch
-     - open
+     - passes on RTL (four slices in a row)
    * - R13
      - A synchronizer on ``ring_rst_n`` would ignore the first ring cycles
        after the reset.
@@ -134,21 +134,21 @@ First review
        other ring ports.
      - ``ring_reset``: a configuration shifted in the first cycle after the
        reset
-     - open
+     - passes on RTL
    * - R14
      - The first slice after a core reset used the default scale, set
        before the reload.
      - minor
      - The first slice waits for the reload and uses the configured index.
      - ``core_reset`` with a non-default initial index
-     - open
+     - passes on RTL (reload at index 20)
    * - R15
      - The claim that the kit ships a fakeram7_128x64 model.
      - not taken
      - Its Verilog is an empty black box, so we still need our own model.
        Its Liberty and LEF are used as they are.
      - as R3
-     - open
+     - done
 
 Second review
 -------------
@@ -173,7 +173,7 @@ Second review
        one free slot and empty transpose stores.
      - ``onelane``: 298-word slices with lane 4 at 63 words, headers within
        450, mean slice cycles at most 300
-     - open
+     - passes on RTL with lane 4 at 49 words, the most that pixel data gives; headers within 438
    * - S2
      - The top's IR-drop analysis sees only the SRAMs' 36 mW and none of
        the tiles' current, so it can pass while the drop at the tile pins
@@ -183,7 +183,7 @@ Second review
        activity is applied at its supply pins in the top's analysis, and a
        macro without power fails the run.
      - top-level IR-drop run
-     - open
+     - open: no IR-drop run yet
    * - S3
      - Lane counts left out padding and headers, about 380 bits a slice, so
        a drain set to the channel's rate let the real buffer overflow
@@ -193,7 +193,7 @@ Second review
        bits are added, for the slice size and for every estimate.
      - ``workload`` and ``saturate``: the fullness in every header against
        the model
-     - open
+     - passes on RTL
    * - S4
      - A short ``rst_n`` pulse could fall between two ring clock edges, so a
        ring that sampled the core reset raised no request and input hung.
@@ -206,7 +206,7 @@ Second review
        defaults included.
      - ``core_reset``: a one-cycle ``rst_n`` pulse, and a ring reset
        during a reload
-     - open
+     - passes on RTL
    * - S5
      - The scale of the first slice after a settings change was undefined,
        and a change from constant quality to constant bitrate used
@@ -217,4 +217,4 @@ Second review
        The first constant-bitrate slice after constant quality uses the
        configured index.
      - ``quality`` and ``config``
-     - open
+     - passes on RTL

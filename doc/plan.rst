@@ -449,13 +449,22 @@ output pins. Channels between tile columns are plain and at most 12 um wide.
 Sizes
 ~~~~~
 
-A tile of about 3,950 um2 of cells (5,000 scan flops at 0.36 um2 and 21,000
-other cells at 0.10 um2) at 58% starting utilization needs about 6,800 um2,
-for example 83 x 82 um. The die is then 2 x 82 + 42 (band) = 206 um high and
-2 x 206 = 412 um wide, which is 48 um for the west region, 4 x 83 um for the
-tiles, 3 x 8 um for the channels and 8 um at the east. The staging SRAMs
-(16.72 x 84 um) leave a gap of about 34 um between them for the input pins.
-The first synthesis replaces these figures, and runs/ records the result.
+The plan's first estimate was a tile of about 3,950 um2 of cells at 58%,
+83 x 82 um. The first synthesis (run lane-syn-1) gave 26,056 cells and
+4,395 um2, and with every flop counted at its scan twin's size the lane
+holds 4,954 um2 of cells. At 58% starting utilization that needs 8,541 um2
+of core, so the tile is kept square at a 92.502 x 92.340 um core (342 rows,
+an even count so that a mirrored copy keeps its rails) inside a
+93.582 x 93.420 um die.
+
+The die height is then two tiles and the band, 2 x 93.42 + 42.12 = 228.96
+um. The band must hold a 21.6 um code SRAM with rows of top logic and the
+row bus on both sides. The width is twice that, 457.92 um, made of the
+48 um west region for the staging SRAMs and reconstruction, four tiles of
+93.58 um, channels of 8, 12 and 8 um, and a 7.59 um strip at the east edge
+for the output pins and the merger's port registers. The staging SRAMs
+(16.72 x 84 um) stand one above and one below the band, which leaves the
+band's 42 um between them for the input pins.
 
 Clocks and power
 ~~~~~~~~~~~~~~~~
@@ -468,7 +477,10 @@ and the top's flops, so that the port registers at both edges stay within
 Tiles route on M1 to M6 with supply pins on M6. The top routes signals up to
 M7, with power straps on M7 over the tiles to reach their M6 pins and on M8
 and M9 above. The 3% static drop is shared as 2% for the top and 1% inside a
-tile, with each 256x128 SRAM counted at 6 mW and each 128x64 at 3 mW.
+tile, with each 256x128 SRAM counted at 6 mW and each 128x64 at 3 mW. In
+the top's analysis each tile counts with the power of its own sign-off run
+under the sustained workload, applied at its supply pins, so that the top's
+grid carries the tiles' current as well as its own.
 
 Size
 ----

@@ -1,0 +1,19 @@
+Runs
+====
+
+One row a run that decided something. Slacks are at SS with 5% OCV and
+27 ps of setup uncertainty, in ps, from the flow's timing report of the
+stage reached. Before the clock tree they use ideal clocks, so hold is not
+judged there. Area is standard-cell area in um2, without macros.
+
+==============  ===========  ==========  =======  =====  ========  ==========  ======  ===========
+Run             Level        Stage       WNS      TNS    Hold      Overflow    DRC     Area
+==============  ===========  ==========  =======  =====  ========  ==========  ======  ===========
+lane-syn-1      rawenc_lane  synthesis   -32.5    -554   n/a       n/a         n/a     4,395
+lane-place-1    rawenc_lane  placement   0        0      n/a       n/a         n/a     4,954 (1)
+top-syn-1       rawenc       synthesis   n/a      n/a    n/a       n/a         n/a     3,945 (2)
+top-place-1     rawenc       placement   -15.5    -21.2  n/a       n/a         n/a     n/a
+==============  ===========  ==========  =======  =====  ========  ==========  ======  ===========
+
+(1) with scan flops, at the floorplan's 58% utilization.
+(2) the top's own cells, tiles and SRAMs excluded.
