@@ -3,8 +3,8 @@
 // port, so the lane's words wait in a four-word queue and are written in
 // the cycles that the merger leaves free. The lane stalls while two or more
 // words wait, and the merger reads only words already written. The merger
-// sits at the far end of the band, so its requests are registered here
-// before they reach the macro.
+// sits at the far end of the band, so its requests are registered here on
+// the way in and the read data on the way out.
 module code_buffer (
     input  wire         clk,
     input  wire         reset,
@@ -18,7 +18,7 @@ module code_buffer (
 
     input  wire         read_request,
     input  wire [6:0]   read_address,
-    output wire [63:0]  read_data,
+    output reg  [63:0]  read_data,
     input  wire         release_request,
     input  wire         release_slot,
 
@@ -106,14 +106,23 @@ module code_buffer (
     reg       store_slot;
     reg [5:0] store_offset;
 
+    wire [63:0] macro_data;
+
     sram_code u_sram (
-        .rd_out  (read_data),
+        .rd_out  (macro_data),
         .addr_in (read_now ? read_address_now : {store_slot, store_offset}),
         .we_in   (!read_now),
         .wd_in   (head[63:0]),
         .clk     (clk),
         .ce_in   (read_now || pop)
     );
+
+    // Read data are registered beside the macro, so that the run east along
+    // the band to the merger starts from a flop and not from the macro's
+    // slow output. The register loads in every cycle and needs no enable,
+    // because the merger takes each word in the cycle after the read.
+    always @(posedge clk)
+        read_data <= macro_data;
 
     // slot bookkeeping
     reg       fill_slot;

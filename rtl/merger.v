@@ -1,11 +1,12 @@
 // Output stream. For each slice the merger sends the two header words and
 // then lanes 0 to 7 from their buffer slots, one read a cycle while credits
-// last. A read comes back two cycles after it is made (the lane buffer
-// registers the request, then the macro reads), so the words land in a
-// four-entry queue behind the port register, or in the port register itself
-// while the queue is empty. A read is made only while the queue, the port
-// register and the reads in flight hold fewer than five words, so the port
-// holds still under out_ready low without losing a word.
+// last. A read comes back three cycles after it is made (the lane buffer
+// registers the request, the macro reads, and the buffer registers the
+// data), so the words land in a four-entry queue behind the port register,
+// or in the port register itself while the queue is empty. A read is made
+// only while the queue, the port register and the reads in flight hold
+// fewer than five words, so the port holds still under out_ready low
+// without losing a word.
 module merger (
     input  wire          clk,
     input  wire          reset,
@@ -85,6 +86,10 @@ module merger (
     reg [1:0]   sent_kind;
     reg [2:0]   sent_lane;
     reg         sent_last;
+    reg         fetch_valid;
+    reg [1:0]   fetch_kind;
+    reg [2:0]   fetch_lane;
+    reg         fetch_last;
     reg         back_valid;
     reg [1:0]   back_kind;
     reg [2:0]   back_lane;
@@ -92,7 +97,7 @@ module merger (
     reg [2:0]   queue_count;
     reg         port_valid;
 
-    wire [3:0] words_held = {1'b0, queue_count} + {3'd0, port_valid} + {3'd0, sent_valid} + {3'd0, back_valid};
+    wire [3:0] words_held = {1'b0, queue_count} + {3'd0, port_valid} + {3'd0, sent_valid} + {3'd0, fetch_valid} + {3'd0, back_valid};
     wire       credit = words_held < CREDITS;
     wire       header_ready = header_valid[slot] && &lane_done;
     wire       data_ready = offset < lane_written;
@@ -160,18 +165,23 @@ module merger (
         sent_last <= slice_end;
     end
 
-    // The macro read happens at the edge after the request, and its data
-    // are taken into the queue at the edge after that. The header fields
-    // stay put until the slice's last read is made.
+    // The macro reads at the edge after the request, the buffer registers
+    // the data at the next edge, and the queue takes them at the edge after
+    // that. The header fields stay put until the slice's last read is made.
     always @(posedge clk) begin
         if (reset) begin
+            fetch_valid <= 1'b0;
             back_valid <= 1'b0;
         end else begin
-            back_valid <= sent_valid;
+            fetch_valid <= sent_valid;
+            back_valid <= fetch_valid;
         end
-        back_kind <= sent_kind;
-        back_lane <= sent_lane;
-        back_last <= sent_last;
+        fetch_kind <= sent_kind;
+        fetch_lane <= sent_lane;
+        fetch_last <= sent_last;
+        back_kind <= fetch_kind;
+        back_lane <= fetch_lane;
+        back_last <= fetch_last;
     end
 
     wire [63:0] header_word0 = {11'd0, header_index_flat[5 * slot +: 5], lengths};
