@@ -355,7 +355,7 @@ Row and column passes of the last two blocks    20      242
 Quantize, zigzag and code the last two blocks   132     374
 Packer flush, lane length                       4       378
 Coder stall behind merger reads, at most        51      429
-Header out                                      3       432
+Header out                                      4       433
 ==============================================  ======  =======
 
 The previous slice's data must have drained first. At 300 words a slice it
@@ -392,7 +392,7 @@ traffic is not disturbed.
 The modes are ``func`` and ``shift``. In shift, ``test_mode`` and
 ``scan_en`` are 1 and both clocks run at 100 MHz. Every flop is a scan flop.
 Chains hold one clock each, none is longer than 2,000 flops, and none ends
-on a synchronizer's first stage. Each lane has four chains, the top's 8,300
+on a synchronizer's first stage. Each lane has four chains, the top's 9,000
 or so ``clk`` flops five more, and the ring one, which makes 38. In test mode the core reset comes
 straight from ``rst_n``. Each lane clock-gates its transform, coder and
 estimators by activity and mode through a gate whose test enable is

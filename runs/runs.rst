@@ -13,6 +13,7 @@ lane-syn-1      rawenc_lane  synthesis   -32.5    -554   n/a       n/a         n
 lane-place-1    rawenc_lane  placement   0        0      n/a       n/a         n/a     4,954 (1)
 top-syn-1       rawenc       synthesis   n/a      n/a    n/a       n/a         n/a     3,945 (2)
 top-place-1     rawenc       placement   -15.5    -21.2  n/a       n/a         n/a     n/a
+top-place-2     rawenc       placement   +104.8   0      n/a       n/a         n/a     n/a
 ==============  ===========  ==========  =======  =====  ========  ==========  ======  ===========
 
 (1) with scan flops, at the floorplan's 58% utilization.
