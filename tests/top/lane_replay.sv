@@ -3,7 +3,7 @@
 // back the model's coded words and counts for every slice, so that the top
 // can be tested on its own.
 module rawenc_lane #(
-    parameter ESTIMATORS = 4
+    parameter ESTIMATORS = 6
 ) (
     input  wire                     clk,
     input  wire                     rst_n,
@@ -86,8 +86,8 @@ module rawenc_lane #(
     while ($fgets(line, handle)) begin
       logic [12*(ESTIMATORS+1)-1:0] packed_counts;
       if (line.substr(0, 0) == "#") continue;
-      if ($sscanf(line, "%d %h %h %h %h %h", slice, bits, candidate[0], candidate[1], candidate[2],
-                  candidate[3]) != 2 + ESTIMATORS) continue;
+      if ($sscanf(line, "%d %h %h %h %h %h %h %h", slice, bits, candidate[0], candidate[1],
+                  candidate[2], candidate[3], candidate[4], candidate[5]) != 2 + ESTIMATORS) continue;
       packed_counts[11:0] = bits[11:0];
       for (int j = 0; j < ESTIMATORS; j++)
         packed_counts[12 * (j + 1) +: 12] = candidate[j][11:0];
@@ -99,8 +99,9 @@ module rawenc_lane #(
     if (handle == 0) $fatal(1, "no scale dump for lane %0d", lane);
     while ($fgets(line, handle)) begin
       if (line.substr(0, 0) == "#") continue;
-      if ($sscanf(line, "%d %d %d %d %h %h %h %h %h", slice, epoch, tag, estimate, value,
-                  candidate[0], candidate[1], candidate[2], candidate[3]) != 5 + ESTIMATORS) continue;
+      if ($sscanf(line, "%d %d %d %d %h %h %h %h %h %h %h", slice, epoch, tag, estimate, value,
+                  candidate[0], candidate[1], candidate[2], candidate[3], candidate[4],
+                  candidate[5]) != 5 + ESTIMATORS) continue;
       scale.tag = tag[0];
       scale.estimate = estimate[0];
       scale.value = value[11:0];
