@@ -301,7 +301,9 @@ through these steps:
    was in constant-quality mode. Otherwise the current index ``i`` with size
    ``S`` and each candidate index ``clamp(i + d_j)`` with ``S_j`` are
    compared with ``B``. The next index is the smallest of those whose size is
-   at most ``B``, or the largest of them if none is.
+   at most ``B``. If none is, it is ``clamp(i + E/2 + 1)``, one past the
+   largest candidate, so that the largest candidate's estimate decides too
+   and the controller steps past its window when even that one is too big.
 #. The scale value ``table[index]`` and the candidate values
    ``table[clamp(index + d_j)]`` go to every lane with the slice tag.
 

@@ -564,10 +564,10 @@ def config_run():
 
 # Estimator offset and whether its index just fits. When it does, the drain
 # is the size at that index, and otherwise one bit less, so that the next
-# option up is chosen. The largest offset is left out, because its option is
-# also the choice when none fits, and its estimate never decides.
+# option up is chosen, or one index past the largest when none fits.
 DECISIVE_TESTS = ((-3, True), (2, True), (-3, False), (2, False), (-2, True), (1, True),
-                  (-2, False), (1, False), (-1, True), (-1, False))
+                  (-2, False), (1, False), (-1, True), (-1, False), (3, True), (-3, True),
+                  (3, False))
 DECISIVE_START = 4
 
 
@@ -587,9 +587,11 @@ def decisive_plan(case, content):
             usable = all(sizes[option] > sizes[target] for option in options if option < target)
             if fits:
                 drain, chosen = sizes[target], target
-            else:
+            elif above:
                 drain, chosen = sizes[target] - 1, above[0]
                 usable = usable and sizes[chosen] <= drain
+            else:
+                drain, chosen = sizes[target] - 1, clamp(index + max(offsets) + 1, 0, last)
             if usable:
                 break
         plan.append((pixels, drain, chosen))

@@ -562,7 +562,7 @@ class RateController:
             if fitting:
                 index = min(fitting)
             else:
-                index = max(candidate for candidate, _ in options)
+                index = clamp(previous.index + max(self.offsets) + 1, 0, TABLE_SIZE - 1)
 
         self.current = self._decision(index, size=size, estimate_sizes=estimate_sizes, net=net,
                                       fullness=self.fullness, budget=limit)

@@ -198,6 +198,7 @@ module rate_control #(
     reg [SIZES-1:0] fits_drain;
     reg [SIZES-1:0] fits_high;
     reg [4:0]   candidates [0:ESTIMATORS - 1];
+    reg [4:0]   beyond;
     reg [4:0]   current_index;
     reg [11:0]  current_value;
     reg         current_tag;
@@ -231,6 +232,7 @@ module rate_control #(
         end
         for (slot = 0; slot < ESTIMATORS; slot = slot + 1)
             candidates[slot] <= candidate_index(current_index, slot);
+        beyond <= candidate_index(current_index, ESTIMATORS);
     end
 
     // stage 6: budget from the new fullness, then the smallest index that fits
@@ -247,7 +249,7 @@ module rate_control #(
     integer position;
 
     always @(*) begin
-        chosen = candidates[ESTIMATORS - 1];
+        chosen = beyond;
         for (position = SIZES - 1; position >= 0; position = position - 1) begin
             if (position < HALF) begin
                 if (fits[position + 1])
