@@ -116,17 +116,17 @@ $(LANE_ABSTRACT)/rawenc_lane.sdc: $(LANE_SDC)
 define lane_view
 	LEF_FILES='$(CELL_LEFS)' LIB_FILES='$(2)' DEF=$(LANE_DEF) SDC=$(LANE_ABSTRACT)/rawenc_lane.sdc \
 	  PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(1) LIB_OUT=$(LANE_ABSTRACT)/rawenc_lane_$(1).lib $(3) \
-	  $(PNR_RUN) flow/scripts/lane_abstract.tcl > $(LANE_ABSTRACT)/rawenc_lane_$(1).log 2>&1 \
+	  $(PNR_RUN) flow/scripts/block_views.tcl > $(LANE_ABSTRACT)/rawenc_lane_$(1).log 2>&1 \
 	  || (tail -20 $(LANE_ABSTRACT)/rawenc_lane_$(1).log; exit 1)
 endef
 
-$(LANE_ABSTRACT)/rawenc_lane.lef $(LANE_ABSTRACT)/rawenc_lane_ss.lib &: $(LANE_DEF) $(LANE_ABSTRACT)/rawenc_lane.sdc flow/scripts/lane_abstract.tcl
+$(LANE_ABSTRACT)/rawenc_lane.lef $(LANE_ABSTRACT)/rawenc_lane_ss.lib &: $(LANE_DEF) $(LANE_ABSTRACT)/rawenc_lane.sdc flow/scripts/block_views.tcl
 	$(call lane_view,ss,$(SLOW_LIBS),LEF_OUT=$(LANE_ABSTRACT)/rawenc_lane.lef)
 
-$(LANE_ABSTRACT)/rawenc_lane_tt.lib: $(LANE_DEF) $(LANE_ABSTRACT)/rawenc_lane.sdc flow/scripts/lane_abstract.tcl
+$(LANE_ABSTRACT)/rawenc_lane_tt.lib: $(LANE_DEF) $(LANE_ABSTRACT)/rawenc_lane.sdc flow/scripts/block_views.tcl
 	$(call lane_view,tt,$(TYPICAL_LIBS))
 
-$(LANE_ABSTRACT)/rawenc_lane_ff.lib: $(LANE_DEF) $(LANE_ABSTRACT)/rawenc_lane.sdc flow/scripts/lane_abstract.tcl
+$(LANE_ABSTRACT)/rawenc_lane_ff.lib: $(LANE_DEF) $(LANE_ABSTRACT)/rawenc_lane.sdc flow/scripts/block_views.tcl
 	$(call lane_view,ff,$(FAST_LIBS))
 
 LANE_VIEWS := $(LANE_ABSTRACT)/rawenc_lane.lef $(foreach corner,ss tt ff,$(LANE_ABSTRACT)/rawenc_lane_$(corner).lib)
