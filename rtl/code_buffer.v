@@ -181,7 +181,7 @@ module code_buffer (
     end
 
     // checks start at the first reset, not at power-up
-    reg checking;
+    reg checking = 1'b0;
 
     always @(posedge clk)
         if (reset)

@@ -151,7 +151,7 @@ module distributor (
     assign room_ok = guard == 4'd0 && &room;
 
     // checks start at the first reset, not at power-up
-    reg checking;
+    reg checking = 1'b0;
 
     always @(posedge clk)
         if (reset)

@@ -130,8 +130,15 @@ module lane_control (
     end
 
     // store bounds, scale tag, one count a slice
+    // checks start once a reset has been seen, not at power-up
+    reg checking = 1'b0;
+
+    always @(posedge clk)
+        if (!reset_n)
+            checking <= 1'b1;
+
     always @(negedge clk) begin
-        if (reset_n) begin
+        if (reset_n && checking) begin
             coefficient_store_overflow: assert (!(allocate && slots_used == 2'd3));
             block_without_slot: assert (!(block_written && slots_ready == slots_used));
             quantized_without_scale: assert (!(read_valid && advance && !(held_valid && held_tag == parity)));

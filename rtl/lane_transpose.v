@@ -56,8 +56,15 @@ module lane_transpose (
 
     // Checks are sampled on the falling edge, when the reset register
     // already holds the reset from the first rising edge.
+    // checks start once a reset has been seen, not at power-up
+    reg checking = 1'b0;
+
+    always @(posedge clk)
+        if (!reset_n)
+            checking <= 1'b1;
+
     always @(negedge clk)
-        if (reset_n)
+        if (reset_n && checking)
             row_into_busy_store: assert (!(write && complete));
 
 endmodule

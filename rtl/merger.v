@@ -260,7 +260,7 @@ module merger (
     assign out_valid = port_valid && port_enable;
 
     // checks start at the first reset, not at power-up
-    reg checking;
+    reg checking = 1'b0;
 
     always @(posedge clk)
         if (reset)

@@ -372,7 +372,7 @@ module rate_control #(
     assign busy = start || words_valid || net_valid || full_valid || decide_valid;
 
     // checks start at the first reset, not at power-up
-    reg checking;
+    reg checking = 1'b0;
 
     always @(posedge clk)
         if (reset)

@@ -85,7 +85,7 @@ module rawenc (
     endgenerate
 
     // checks start at the first reset, not at power-up
-    reg checking;
+    reg checking = 1'b0;
 
     always @(posedge clk)
         if (core_reset)

@@ -411,8 +411,15 @@ module rawenc_lane #(
     end
 
     // Checks are sampled on the falling edge, as in the units.
+    // checks start once a reset has been seen, not at power-up
+    reg checking = 1'b0;
+
+    always @(posedge clk)
+        if (!reset_n)
+            checking <= 1'b1;
+
     always @(negedge clk) begin
-        if (reset_n) begin
+        if (reset_n && checking) begin
             third_word_after_stall: assert (!(word_stall && word_valid && words_after_stall == 2'd2));
             scale_during_slice: assert (!(scale_valid && coding));
         end
