@@ -14,6 +14,7 @@ lane-place-1    rawenc_lane  placement   0        0      n/a       n/a         n
 top-syn-1       rawenc       synthesis   n/a      n/a    n/a       n/a         n/a     3,945 (2)
 top-place-1     rawenc       placement   -15.5    -21.2  n/a       n/a         n/a     n/a
 top-place-2     rawenc       placement   +104.8   0      n/a       n/a         n/a     n/a
+lane-route-1    rawenc_lane  sign-off    +29.6    0      +9.6      0           0       5,552
 ==============  ===========  ==========  =======  =====  ========  ==========  ======  ===========
 
 (1) with scan flops, at the floorplan's 58% utilization.
