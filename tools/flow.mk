@@ -27,8 +27,13 @@ SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram
 # sets this list, so it goes on the command line.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQNx2* DFFHQNx3* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
+# The tree builder spends skew on slack unless it is bounded. 20 ps keeps
+# the port registers well inside the 30 ps that the port budgets allow.
+CLOCK_TREE := -sink_clustering_enable -repair_clock_nets -max_skew 20 \
+	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	OPENROAD_EXE=$(PNR) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
+	OPENROAD_EXE=$(PNR) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' CTS_ARGS='$(CLOCK_TREE)'
 PNR_RUN = $(PNR) -exit -threads $(THREADS)
 
 # Messages that fail a placed level: names in the constraints that match
@@ -98,6 +103,60 @@ $(LANE_RESULTS)/3_3_place_gp_timing.rpt: $(LANE_RESULTS)/3_3_place_gp.odb flow/s
 $(LANE_RESULTS)/3_place_timing.rpt: $(LANE_RESULTS)/3_place.odb flow/scripts/report_timing.tcl
 	$(call placed_timing,$<,$(LANE_SDC),$(SLOW_LIBS),$(LANE_LOOPS),$@)
 
+# Clock tree, routing and the final database. Each stage keeps its
+# database, so a change reruns from the stage that it touches.
+CTS_SCRIPTS := flow/scripts/clock_wires.tcl flow/scripts/cts_repair.tcl
+
+# Global routing is judged before detailed routing starts: the run stops
+# when more gcell edges overflow than LIMIT. $(call route_overflow,LOG,LIMIT)
+define route_overflow
+	overflow=$$(grep -E '^Total +[0-9]+ +[0-9]+ +[0-9.]+%' $(1) | tail -1 | awk '{print $$NF}'); \
+	  test -n "$$overflow" && test "$$overflow" -le $(2) || (echo "global route overflow: $${overflow:-no report} in $(1)"; exit 1)
+endef
+
+# Detailed routing must end without a violation: $(call route_clean,LOG)
+define route_clean
+	violations=$$(grep -oE 'Number of violations = [0-9]+' $(1) | tail -1 | grep -oE '[0-9]+$$'); \
+	  test -n "$$violations" && test "$$violations" -eq 0 || (echo "router violations: $${violations:-no report} in $(1)"; exit 1)
+endef
+
+$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(CTS_SCRIPTS) $(LANE_SDC)
+	$(LANE_ORFS) do-4_1_cts do-4_cts
+
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb
+	$(LANE_ORFS) do-5_1_grt
+	$(call route_overflow,build/flow/lane/logs/asap7/rawenc_lane/base/5_1_grt.log,0)
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
+	$(LANE_ORFS) do-5_2_route
+	$(call route_clean,build/flow/lane/logs/asap7/rawenc_lane/base/5_2_route.log)
+	$(LANE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.def $(LANE_RESULTS)/6_final.v &: $(LANE_RESULTS)/5_route.odb
+	$(LANE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.def
+	$(LANE_ORFS) do-gds
+
+# stage timing: $(call stage_timing,ODB,SDC,LIBS,LOOPS,REPORT,PARASITICS,CHECK)
+define stage_timing
+	LIB_FILES='$(3)' ODB=$(1) SDC=$(2) LOOPS='$(4)' REPORT=$(5) PARASITICS=$(6) CHECK=$(7) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_RUN) flow/scripts/report_timing.tcl > $(5:.rpt=.log) 2>&1 || (tail -20 $(5:.rpt=.log); exit 1)
+	head -4 $(5)
+endef
+
+$(LANE_RESULTS)/4_cts_timing.rpt: $(LANE_RESULTS)/4_cts.odb flow/scripts/report_timing.tcl
+	$(call stage_timing,$<,$(LANE_SDC),$(SLOW_LIBS),$(LANE_LOOPS),$@,clock_tree,max)
+
+$(LANE_RESULTS)/5_1_grt_timing.rpt: $(LANE_RESULTS)/5_1_grt.odb flow/scripts/report_timing.tcl
+	$(call stage_timing,$<,$(LANE_SDC),$(SLOW_LIBS),$(LANE_LOOPS),$@,global_route,max)
+
+$(LANE_RESULTS)/6_final_ss.rpt: $(LANE_RESULTS)/6_final.odb flow/scripts/report_timing.tcl
+	$(call stage_timing,$<,$(LANE_SDC),$(SLOW_LIBS),$(LANE_LOOPS),$@,extracted,max)
+
+$(LANE_RESULTS)/6_final_ff.rpt: $(LANE_RESULTS)/6_final.odb flow/scripts/report_timing.tcl
+	$(call stage_timing,$<,$(LANE_SDC),$(FAST_LIBS),$(LANE_LOOPS),$@,extracted,min)
+
 build/ci/lane/checks.log: $(LANE_DEF) $(LANE_SDC) flow/scripts/ci_checks.tcl
 	$(call placed_checks,$(LANE_DEF),$(LANE_SDC),$(CELL_LEFS),$(SLOW_LIBS),$@)
 
@@ -105,28 +164,29 @@ build/equivalence/lane/report.json: $(LANE_RESULTS)/3_3_place_gp.odb tools/equiv
 	LIB_FILES='$(SLOW_LIBS)' tools/equivalence.sh rawenc_lane $(LANE_RESULTS)/3_3_place_gp.v \
 	  $(dir $(LANE_NETLIST))stages $(@D) $(LANE_RTL)
 
-# Lane abstract for the top, from the placed tile: the LEF, and Liberty at
-# each corner in a session of its own.
+# Lane views for the top and for hand-off, from the routed tile: the LEF,
+# and Liberty at each corner in a session of its own.
 LANE_ABSTRACT := build/views
 $(LANE_ABSTRACT)/rawenc_lane.sdc: $(LANE_SDC)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-# $(call lane_view,CORNER,LIBS,EXTRA)
-define lane_view
-	LEF_FILES='$(CELL_LEFS)' LIB_FILES='$(2)' DEF=$(LANE_DEF) SDC=$(LANE_ABSTRACT)/rawenc_lane.sdc \
-	  PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(1) LIB_OUT=$(LANE_ABSTRACT)/rawenc_lane_$(1).lib $(3) \
-	  $(PNR_RUN) flow/scripts/block_views.tcl > $(LANE_ABSTRACT)/rawenc_lane_$(1).log 2>&1 \
-	  || (tail -20 $(LANE_ABSTRACT)/rawenc_lane_$(1).log; exit 1)
+# $(call level_view,ODB,SDC,LIBRARY,LIBS,LIB_OUT,EXTRA)
+define level_view
+	LIB_FILES='$(4)' ODB=$(1) SDC=$(2) LIBRARY=$(3) LIB_OUT=$(5) PLATFORM_DIR=$(PLATFORM_DIR) $(6) \
+	  $(PNR_RUN) flow/scripts/block_views.tcl > $(5:.lib=.log) 2>&1 || (tail -20 $(5:.lib=.log); exit 1)
 endef
 
-$(LANE_ABSTRACT)/rawenc_lane.lef $(LANE_ABSTRACT)/rawenc_lane_ss.lib &: $(LANE_DEF) $(LANE_ABSTRACT)/rawenc_lane.sdc flow/scripts/block_views.tcl
+LANE_VIEW_INPUTS := $(LANE_RESULTS)/6_final.odb $(LANE_ABSTRACT)/rawenc_lane.sdc flow/scripts/block_views.tcl
+lane_view = $(call level_view,$(LANE_RESULTS)/6_final.odb,$(LANE_ABSTRACT)/rawenc_lane.sdc,rawenc_lane_$(1),$(2),$(LANE_ABSTRACT)/rawenc_lane_$(1).lib,$(3))
+
+$(LANE_ABSTRACT)/rawenc_lane.lef $(LANE_ABSTRACT)/rawenc_lane_ss.lib &: $(LANE_VIEW_INPUTS)
 	$(call lane_view,ss,$(SLOW_LIBS),LEF_OUT=$(LANE_ABSTRACT)/rawenc_lane.lef)
 
-$(LANE_ABSTRACT)/rawenc_lane_tt.lib: $(LANE_DEF) $(LANE_ABSTRACT)/rawenc_lane.sdc flow/scripts/block_views.tcl
+$(LANE_ABSTRACT)/rawenc_lane_tt.lib: $(LANE_VIEW_INPUTS)
 	$(call lane_view,tt,$(TYPICAL_LIBS))
 
-$(LANE_ABSTRACT)/rawenc_lane_ff.lib: $(LANE_DEF) $(LANE_ABSTRACT)/rawenc_lane.sdc flow/scripts/block_views.tcl
+$(LANE_ABSTRACT)/rawenc_lane_ff.lib: $(LANE_VIEW_INPUTS)
 	$(call lane_view,ff,$(FAST_LIBS))
 
 LANE_VIEWS := $(LANE_ABSTRACT)/rawenc_lane.lef $(foreach corner,ss tt ff,$(LANE_ABSTRACT)/rawenc_lane_$(corner).lib)
@@ -171,6 +231,67 @@ $(TOP_RESULTS)/3_3_place_gp_timing.rpt: $(TOP_RESULTS)/3_3_place_gp.odb flow/scr
 $(TOP_RESULTS)/3_place_timing.rpt: $(TOP_RESULTS)/3_place.odb flow/scripts/report_timing.tcl
 	$(call placed_timing,$<,$(TOP_SDC),$(TOP_TIMING_LIBS),$(TOP_LOOPS),$@)
 
+TOP_CTS_SCRIPTS := $(CTS_SCRIPTS) flow/scripts/top_cts_pre.tcl flow/scripts/top_cts_post.tcl
+TOP_FAST_LIBS := $(FAST_LIBS) $(SRAM_LIBS) $(LANE_ABSTRACT)/rawenc_lane_ff.lib
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_SCRIPTS) $(TOP_SDC)
+	$(TOP_ORFS) do-4_1_cts do-4_cts
+
+# Global routing at the top ends with about five overflowing edges in the
+# 2 um gap between the two code SRAMs of tile column 2, with 0.15 or 0.10
+# derating on the horizontal layers. Detailed routing clears them, and its
+# own check allows no violation.
+TOP_OVERFLOW_LIMIT := 10
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/scripts/band_routing.tcl
+	$(TOP_ORFS) do-5_1_grt
+	$(call route_overflow,build/flow/top/logs/asap7/rawenc/base/5_1_grt.log,$(TOP_OVERFLOW_LIMIT))
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) do-5_2_route
+	$(call route_clean,build/flow/top/logs/asap7/rawenc/base/5_2_route.log)
+	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v &: $(TOP_RESULTS)/5_route.odb flow/scripts/upper_layer_rc.tcl
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(LANE_RESULTS)/6_final.gds
+	$(TOP_ORFS) do-gds
+
+$(TOP_RESULTS)/4_cts_timing.rpt: $(TOP_RESULTS)/4_cts.odb flow/scripts/report_timing.tcl
+	$(call stage_timing,$<,$(TOP_SDC),$(TOP_TIMING_LIBS),$(TOP_LOOPS),$@,clock_tree,max)
+
+$(TOP_RESULTS)/5_1_grt_timing.rpt: $(TOP_RESULTS)/5_1_grt.odb flow/scripts/report_timing.tcl
+	$(call stage_timing,$<,$(TOP_SDC),$(TOP_TIMING_LIBS),$(TOP_LOOPS),$@,global_route,max)
+
+$(TOP_RESULTS)/6_final_ss.rpt: $(TOP_RESULTS)/6_final.odb flow/scripts/report_timing.tcl
+	$(call stage_timing,$<,$(TOP_SDC),$(TOP_TIMING_LIBS),$(TOP_LOOPS),$@,extracted,max)
+
+$(TOP_RESULTS)/6_final_ff.rpt: $(TOP_RESULTS)/6_final.odb flow/scripts/report_timing.tcl
+	$(call stage_timing,$<,$(TOP_SDC),$(TOP_FAST_LIBS),$(TOP_LOOPS),$@,extracted,min)
+
+# Hand-off views of the top: GDS, LEF, SS and FF Liberty, netlist, SPEF
+# and the constraints, each Liberty corner in a session of its own.
+TOP_VIEWS := build/views/rawenc
+TOP_VIEW_INPUTS := $(TOP_RESULTS)/6_final.odb $(TOP_VIEWS).sdc flow/scripts/block_views.tcl
+top_view = $(call level_view,$(TOP_RESULTS)/6_final.odb,$(TOP_VIEWS).sdc,rawenc_$(1),$(2),$(TOP_VIEWS)_$(1).lib,$(3))
+
+$(TOP_VIEWS).sdc: $(TOP_SDC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(TOP_VIEWS).lef $(TOP_VIEWS)_ss.lib $(TOP_VIEWS).spef &: $(TOP_VIEW_INPUTS)
+	$(call top_view,ss,$(TOP_TIMING_LIBS),LEF_OUT=$(TOP_VIEWS).lef SPEF_OUT=$(TOP_VIEWS).spef)
+
+$(TOP_VIEWS)_ff.lib: $(TOP_VIEW_INPUTS)
+	$(call top_view,ff,$(TOP_FAST_LIBS))
+
+$(TOP_VIEWS).v: $(TOP_RESULTS)/6_final.v
+	cp $< $@
+
+$(TOP_VIEWS).gds: $(TOP_RESULTS)/6_final.gds
+	cp $< $@
+
 build/ci/top/checks.log: $(TOP_DEF) $(TOP_SDC) flow/scripts/ci_checks.tcl
 	$(call placed_checks,$(TOP_DEF),$(TOP_SDC),$(CELL_LEFS) $(SRAM_LEFS) $(LANE_ABSTRACT)/rawenc_lane.lef,$(SLOW_LIBS) $(SRAM_LIBS) $(LANE_ABSTRACT)/rawenc_lane_ss.lib,$@)
 
@@ -185,3 +306,27 @@ round-trip:
 
 reset-xcheck:
 	SIM4='$(SIM4)' scripts/reset_xcheck.sh
+
+# flat timing across the hierarchy: $(call flat_timing,LIBS,CHECK,REPORT)
+FLAT_INPUTS := $(TOP_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
+	$(LANE_RESULTS)/6_final.spef $(TOP_SDC) scripts/flat_timing.tcl
+define flat_timing
+	mkdir -p $(dir $(3))
+	LIB_FILES='$(1)' CHECK=$(2) REPORT=$(3) SDC=$(TOP_SDC) \
+	TOP_NETLIST=$(TOP_RESULTS)/6_final.v LANE_NETLIST=$(LANE_RESULTS)/6_final.v \
+	TOP_SPEF=$(TOP_RESULTS)/6_final.spef LANE_SPEF=$(LANE_RESULTS)/6_final.spef \
+	  $(PNR) -exit -threads 4 scripts/flat_timing.tcl > $(3:.rpt=.log) 2>&1 || (tail -20 $(3:.rpt=.log); exit 1)
+	grep -h '^FIGURE' $(3:.rpt=.log)
+endef
+
+build/flat/flat_ss.rpt: $(FLAT_INPUTS)
+	$(call flat_timing,$(SLOW_LIBS) $(SRAM_LIBS),max,$@)
+
+build/flat/flat_ff.rpt: $(FLAT_INPUTS)
+	$(call flat_timing,$(FAST_LIBS) $(SRAM_LIBS),min,$@)
+
+.PHONY: flat-timing-placed
+flat-timing-placed: $(TOP_DEF) $(LANE_DEF)
+	LIB_FILES='$(SLOW_LIBS) $(SRAM_LIBS)' PARASITICS=none SDC=$(TOP_SDC) \
+	TOP_NETLIST=$(TOP_RESULTS)/3_3_place_gp.v LANE_NETLIST=$(LANE_RESULTS)/3_3_place_gp.v \
+	  $(PNR) -exit -threads 4 scripts/flat_timing.tcl
