@@ -17,7 +17,8 @@ TOP_NETLIST := build/synth/top/rawenc.v
 include tools/flow.mk
 
 .PHONY: synth-lane floorplan-lane place-lane legalize-lane abstract-lane
-.PHONY: synth-top floorplan-top place-top legalize-top cts-lane route-lane gds-lane cts-top route-top gds-top
+.PHONY: synth-top floorplan-top place-top legalize-top
+.PHONY: cts-lane route-lane gds-lane lane cts-top route-top gds-top top views signoff pictures excerpts
 .PHONY: check-floorplan-lane check-floorplan-top check-floorplan-bad ci-flow ci
 
 synth-lane: $(LANE_NETLIST)
@@ -31,8 +32,75 @@ floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 place-top: $(TOP_RESULTS)/3_3_place_gp_timing.rpt
 legalize-top: $(TOP_RESULTS)/3_place_timing.rpt
 
-cts-lane route-lane gds-lane cts-top route-top gds-top:
-	@echo "$@: not written yet"; exit 1
+# Each stage keeps its database and timing report. A level's global route
+# is judged for overflow before detailed routing starts.
+cts-lane: $(LANE_RESULTS)/4_cts_timing.rpt
+route-lane: $(LANE_RESULTS)/5_1_grt_timing.rpt $(LANE_RESULTS)/5_route.odb
+gds-lane: $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final_ss.rpt $(LANE_RESULTS)/6_final_ff.rpt
+lane: gds-lane $(LANE_VIEWS)
+
+cts-top: $(TOP_RESULTS)/4_cts_timing.rpt
+route-top: $(TOP_RESULTS)/5_1_grt_timing.rpt $(TOP_RESULTS)/5_route.odb
+gds-top: $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final_ss.rpt $(TOP_RESULTS)/6_final_ff.rpt
+top: gds-top
+
+# hand-off views: the lane's for the top, and the top's for integration
+views: $(LANE_VIEWS) $(foreach view,.gds .lef _ss.lib _ff.lib .v .spef .sdc,$(TOP_VIEWS)$(view))
+
+# Both levels from a clean checkout to GDS, sign-off at each, lane first,
+# and the project's own checks. Every step runs, and the target fails if
+# any of them failed.
+signoff: lane top
+	status=0; \
+	signoff run signoff/rawenc_lane.toml -j 8 --out build/signoff/rawenc_lane || status=1; \
+	signoff run signoff/rawenc.toml -j 8 --out build/signoff/rawenc || status=1; \
+	$(MAKE) --no-print-directory round-trip reset-xcheck flat-timing vt-share scan-shift-lane scan-shift-top || status=1; \
+	exit $$status
+
+# own checks on the final netlists
+.PHONY: flat-timing vt-share scan-shift-lane scan-shift-top scan-shift-bad
+flat-timing: build/flat/flat_ss.rpt build/flat/flat_ff.rpt
+
+vt-share: $(LANE_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v
+	tclsh scripts/vt_share.tcl $(LANE_RESULTS)/6_final.v
+	tclsh scripts/vt_share.tcl $(TOP_RESULTS)/6_final.v
+
+scan_shift = VERILATOR='$(VERILATOR)' LIB_FILES='$(SLOW_LIBS)' scripts/scan_shift.sh
+
+scan-shift-lane: $(LANE_RESULTS)/6_final.v
+	$(scan_shift) lane $<
+
+scan-shift-top: $(TOP_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.v
+	$(scan_shift) top $^
+
+# a copy of the placed lane with one scan input tied low, which must fail
+scan-shift-bad: $(LANE_DEF)
+	! $(scan_shift) lane $(LANE_RESULTS)/3_3_place_gp.v --cut
+
+# layout pictures for the README and run records
+# $(call picture,DEF,LEFS,IMAGE,WIDTH), held under 200 KB
+define picture
+	mkdir -p $(dir $(3))
+	QT_QPA_PLATFORM=offscreen DEF=$(1) LEF_FILES='$(2)' IMAGE=$(3) WIDTH=$(4) \
+	  openroad -exit -no_splash -threads 1 scripts/picture.tcl > $(3:.png=.log) 2>&1 || (tail -20 $(3:.png=.log); exit 1)
+	test $$(stat -c %s $(3)) -lt 204800 || (echo "$(3) is over 200 KB"; exit 1)
+endef
+
+pictures: runs/rawenc_lane.png runs/rawenc.png
+
+runs/rawenc_lane.png: $(LANE_RESULTS)/6_final.def scripts/picture.tcl
+	$(call picture,$<,$(CELL_LEFS),build/pictures/rawenc_lane.png,360)
+	cp build/pictures/rawenc_lane.png $@
+
+runs/rawenc.png: $(TOP_RESULTS)/6_final.def scripts/picture.tcl
+	$(call picture,$<,$(CELL_LEFS) $(SRAM_LEFS) $(LANE_ABSTRACT)/rawenc_lane.lef,build/pictures/rawenc.png,480)
+	cp build/pictures/rawenc.png $@
+
+# figures and sign-off lines of each level for the run records
+excerpts:
+	mkdir -p build/excerpts
+	python3 scripts/excerpts.py rawenc_lane $(LANE_RESULTS) build/flow/lane build/signoff/rawenc_lane > build/excerpts/rawenc_lane.txt
+	python3 scripts/excerpts.py rawenc $(TOP_RESULTS) build/flow/top build/signoff/rawenc > build/excerpts/rawenc.txt
 
 # floorplan and scan targets of a placed level
 check_floorplan = LEVEL=$(1) DEF=$(2) CONFIG=flow/$(1)/config.mk LEF_FILES='$(3)' \

@@ -21,6 +21,10 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 # every clock gate is open, and the core reset comes straight from rst_n.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
+# Shift also holds rst_n high, as the tester does. In test mode rst_n
+# reaches the core reset and the stream outputs directly, and a reset has
+# no part in shifting.
+set_case_analysis 1 [get_ports rst_n]
 
 # port environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -53,7 +57,7 @@ set_input_delay {*}$ring_mean -min 0 $ring_inputs
 set_output_delay {*}$ring_mean -max 5000 $ring_outputs
 set_output_delay {*}$ring_mean -min 0 $ring_outputs
 
-set core_inputs {rst_n in_valid in_data[*] in_last out_ready}
+set core_inputs {in_valid in_data[*] in_last out_ready}
 set core_outputs {in_ready out_valid out_data[*] out_last}
 for {set chain 0} {$chain < $ring_chain} {incr chain} {
   lappend core_inputs "scan_in\[$chain\]"

@@ -34,3 +34,17 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/scripts/placed_report.tcl
 export PRE_RESIZE_TCL = flow/scripts/scan_enable_tree.tcl
+
+# clock tree: budgets are re-read and timing repaired after the tree
+export PRE_CTS_TCL = flow/scripts/clock_wires.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LEVEL_SDC = $(SDC_FILE)
+export POST_CTS_TCL = flow/scripts/cts_repair.tcl
+
+# repair: 10 ps of hold beyond the constraints, since hold inside a tile
+# reads a few ps worse when the top is timed flat
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 5
+
+# finishing
+export SKIP_REPORT_METRICS = 1

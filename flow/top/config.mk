@@ -29,7 +29,10 @@ export PRE_FLOORPLAN_TCL = flow/scripts/top_size.tcl
 export FOOTPRINT_TCL = flow/scripts/top_floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
 export MACRO_PLACE_HALO = 1 1
-export MACRO_ROWS_HALO_X = 1
+# Every SRAM pin is on one edge, and hold repair puts several buffers on
+# each input. With rows ending 1 um from a macro, global routing overflowed
+# along that edge, so rows end 3 um from a macro's side.
+export MACRO_ROWS_HALO_X = 3
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = flow/scripts/top_pdn.tcl
 
@@ -48,3 +51,24 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/scripts/placed_report.tcl
 export PRE_RESIZE_TCL = flow/scripts/scan_enable_tree.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/legal_def.tcl
+
+# clock tree: SRAM clocks join the register tree after it is built, and
+# budgets are re-read and timing repaired after the tree
+export PRE_CTS_TCL = flow/scripts/top_cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LEVEL_SDC = $(SDC_FILE)
+export POST_CTS_TCL = flow/scripts/top_cts_post.tcl
+
+# repair: 5 ps of hold beyond the constraints. Most hold buffers go to the
+# SRAM inputs, whose views ask 50 ps of hold at every corner.
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 5
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/band_routing.tcl
+
+# finishing: the tiles' layout goes into the GDS, and the fakerams stay
+# black boxes
+export PRE_FINAL_REPORT_TCL = flow/scripts/upper_layer_rc.tcl
+export ADDITIONAL_GDS = build/flow/lane/results/asap7/rawenc_lane/base/6_final.gds
+export SKIP_REPORT_METRICS = 1
