@@ -183,7 +183,7 @@ Second review
        activity is applied at its supply pins in the top's analysis, and a
        macro without power fails the run.
      - top-level IR-drop run
-     - open: no IR-drop run yet
+     - open: top-route-2 read 1.41% with the tiles at their Liberty power (about 4 mW each, against 9.26 mW in the lane's own run) and ideal feeds on every M9 pin
    * - S3
      - Lane counts left out padding and headers, about 380 bits a slice, so
        a drain set to the channel's rate let the real buffer overflow
