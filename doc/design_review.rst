@@ -48,7 +48,7 @@ First review
      - serious
      - Overwrite models of both SRAMs of our own, used in every simulation.
      - ``workload`` on RTL and netlists (both staging buffers many times)
-     - passes on RTL; netlists not yet run
+     - passes on RTL and on the netlists of both levels (lane-route-2, top-route-1)
    * - R4
      - A ring reset cleared a request toggle that the core read as an
        update. An update could change registers under the core's copy, the

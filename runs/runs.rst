@@ -15,6 +15,7 @@ top-syn-1       rawenc       synthesis   n/a      n/a    n/a       n/a         n
 top-place-1     rawenc       placement   -15.5    -21.2  n/a       n/a         n/a     n/a
 top-place-2     rawenc       placement   +104.8   0      n/a       n/a         n/a     n/a
 lane-route-1    rawenc_lane  sign-off    +29.6    0      +9.6      0           0       5,552
+lane-route-2    rawenc_lane  sign-off    +29.6    0      +9.6      0           0       5,552
 top-route-1     rawenc       sign-off    +78.7    0      +6.2      5           0       7,229
 top-route-2     rawenc       IR drop     +72.1    0      +4.7      n/a         0       n/a
 ==============  ===========  ==========  =======  =====  ========  ==========  ======  ===========

@@ -1,0 +1,15 @@
+name,figure,value
+rawenc_lane,bench_header_latency_cycles,408
+rawenc_lane,bench_slice_cycles,297
+rawenc_lane,cell_area_um2,5552.47
+rawenc_lane,core_area_um2,8541.63
+rawenc_lane,die_area_um2,8742.43
+rawenc_lane,excepted_endpoints,0
+rawenc_lane,exceptions,4
+rawenc_lane,hold_slack_ns,0.009576
+rawenc_lane,period_ns,0.889
+rawenc_lane,power_mw,9.26084
+rawenc_lane,setup_slack_ns,0.029624
+rawenc_lane,synth_cells,26056
+rawenc_lane,timed_endpoints,31074
+rawenc_lane,wire_length_um,141373
