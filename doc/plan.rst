@@ -484,6 +484,21 @@ the top's analysis each tile counts with the power of its own sign-off run
 under the sustained workload, applied at its supply pins, so that the top's
 grid carries the tiles' current as well as its own.
 
+The SoC feeds the block from a microbump array over it. Its sites are
+21.6 um apart along a row, one over every second M9 strap pair, in five
+rows 45.79 um apart, so that the middle row lies on the band's line. VDD and
+VSS alternate along each row and from row to row, which gives 53 VDD and
+52 VSS bumps. Each bump's 12 um pad lands on 12 um of its own rail's M9
+strap, and the top's IR analysis feeds each rail at points 2 um apart along
+those pieces (``scripts/feed_points.py`` writes them).
+
+The top's grid is set by that drop. M5 and M6 run at a 4.32 um pitch as in
+the tiles. M7 straps (0.544 um, the layer's widest) run every 5.4 um, and
+M8 and M9 straps (2 um, their widest) every 10.8 um. M7 carries 4% of the
+top's signal routing, and M8 and M9 none. The earlier grid (M7 every 10.8 um,
+M8 and M9 1.6 um wide every 21.6 um) dropped 2.47% at the code SRAMs in
+the band, fed by four rows of bumps (run top-ir-1).
+
 Size
 ----
 

@@ -18,6 +18,7 @@ lane-route-1    rawenc_lane  sign-off    +29.6    0      +9.6      0           0
 lane-route-2    rawenc_lane  sign-off    +29.6    0      +9.6      0           0       5,552
 top-route-1     rawenc       sign-off    +78.7    0      +6.2      5           0       7,229
 top-route-2     rawenc       IR drop     +72.1    0      +4.7      n/a         0       n/a
+top-ir-1        rawenc       IR drop     n/a      n/a    n/a       n/a         n/a     n/a
 flat-1          both         flat        +24.3    0      +4.1      n/a         n/a     n/a
 ==============  ===========  ==========  =======  =====  ========  ==========  ======  ===========
 

@@ -20,9 +20,8 @@ Limit              2%                   2%
 
 Both figures are estimates. The sign-off command fed the nets over every M9
 pin shape with ideal supplies, where the SoC will feed them at its bumps,
-and it counted the tiles and SRAMs only with what their Liberty views and
-the SRAM figures of the specification give (67.6 mW of macros in all,
-36 mW of it the SRAMs). The lane's own run gave 9.26 mW a tile, against
-about 4 mW a tile here, so the tiles' current is understated, which is the
-second review's case S2. The feed points on M9 and each tile's own power
-are still to be set in the top's configuration.
+and it counted the tiles at nothing, since the lane had no passing run on
+that GDS yet. The 67.6 mW of macros is the SRAMs alone, from their Liberty
+views and the figures of the specification. The lane's own run gave
+9.26 mW a tile, so the tiles' current is left out, which is the second
+review's case S2. Run top-ir-1 repeats the analysis with both corrections.

@@ -1,4 +1,4 @@
-include = "signoff/rawenc.limits.toml"
+include = ["signoff/rawenc.limits.toml", "signoff/rawenc.feeds.toml"]
 design = "design.json"
 patience = 4
 
