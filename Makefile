@@ -125,13 +125,13 @@ ci-flow: build/ci/lane/checks.log build/equivalence/lane/report.json $(LANE_RESU
 	$(MAKE) --no-print-directory check-floorplan-lane
 	signoff run signoff/rawenc_lane.toml --early $(LANE_DEF)
 
-# Every landing: the sign-off command's quick groups at both levels, the
-# lane's flow above, and the top placed on the lane's abstract for its own
-# early run and floorplan check.
+# Every landing: the sign-off command's quick groups at both levels, with
+# coverage at 90% of lines and branches, the lane's flow above, and the top
+# placed on the lane's abstract for its own early run and floorplan check.
 ci: ci-flow build/ci/top/checks.log
 	python3 model/rawenc_model.py --selftest
-	signoff run signoff/rawenc_lane.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_lane
-	signoff run signoff/rawenc.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_top
+	signoff run signoff/rawenc_lane.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_lane
+	signoff run signoff/rawenc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_top
 	$(MAKE) --no-print-directory round-trip reset-xcheck check-floorplan-bad
 	$(MAKE) --no-print-directory check-floorplan-top
 	signoff run signoff/rawenc.toml --early $(TOP_DEF)
