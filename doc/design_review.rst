@@ -180,10 +180,11 @@ Second review
        is far higher.
      - serious
      - Each tile's power from its own sign-off run with the sustained
-       activity is applied at its supply pins in the top's analysis, and a
-       macro without power fails the run.
+       activity is applied at its supply pins in the top's analysis, which
+       is fed at the SoC's bumps. The run's notes give the power that each
+       tile counted with.
      - top-level IR-drop run
-     - open: top-route-2 read 1.41% with the tiles at their Liberty power (about 4 mW each, against 9.26 mW in the lane's own run) and ideal feeds on every M9 pin
+     - passes: 1.18% with each tile at the 9.261 mW of its own run (top-route-3). top-route-2 had counted the tiles at nothing and read 1.41%, and 2.47% once they were counted (top-ir-1)
    * - S3
      - Lane counts left out padding and headers, about 380 bits a slice, so
        a drain set to the channel's rate let the real buffer overflow

@@ -3,7 +3,7 @@ Runs
 
 One row a run that decided something. Slacks are at SS with 5% OCV and
 27 ps of setup uncertainty, in ps, from the flow's timing report of the
-stage reached. Before the clock tree they use ideal clocks, so hold is not
+stage reached, or from the sign-off command for a sign-off run. Before the clock tree they use ideal clocks, so hold is not
 judged there. Area is standard-cell area in um2, without macros.
 
 ==============  ===========  ==========  =======  =====  ========  ==========  ======  ===========
@@ -19,6 +19,8 @@ lane-route-2    rawenc_lane  sign-off    +29.6    0      +9.6      0           0
 top-route-1     rawenc       sign-off    +78.7    0      +6.2      5           0       7,229
 top-route-2     rawenc       IR drop     +72.1    0      +4.7      n/a         0       n/a
 top-ir-1        rawenc       IR drop     n/a      n/a    n/a       n/a         n/a     n/a
+top-route-3     rawenc       sign-off    +84.2    0      +6.5      2           0       7,209
+flat-2          both         flat        +24.3    0      +6.9      n/a         n/a     n/a
 flat-1          both         flat        +24.3    0      +4.1      n/a         n/a     n/a
 ==============  ===========  ==========  =======  =====  ========  ==========  ======  ===========
 

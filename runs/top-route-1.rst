@@ -1,5 +1,5 @@
 top-route-1: the top routed on the routed lane, and its first full sign-off run
-==============================================================================
+===============================================================================
 
 The top was rebuilt from top-place-2's RTL on the views of the routed lane
 (lane-route-1), taken through its clock tree, routing, fill and GDS, and

@@ -25,3 +25,10 @@ that GDS yet. The 67.6 mW of macros is the SRAMs alone, from their Liberty
 views and the figures of the specification. The lane's own run gave
 9.26 mW a tile, so the tiles' current is left out, which is the second
 review's case S2. Run top-ir-1 repeats the analysis with both corrections.
+
+A whole sign-off run on this layout, with the tiles at their own power and
+the bump feeds of top-ir-1, then failed on IR drop alone (2.47%), with the
+record row open. Its other 28 groups passed, DRC and LVS among them::
+
+   SIGNOFF FAIL rawenc (not signed off): 28 passed; failed: ir; open: record;
+   not applicable: frozen, antenna, rebuilt, faults
