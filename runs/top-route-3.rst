@@ -40,27 +40,53 @@ code SRAMs, 8.2 mV::
 The routed netlist passed our scan shift check on all 38 chains (71,413
 flops, the longest 1,918), and flat-2 times it with the tiles. Coverage
 stayed at 99.5% of lines and 98.9% of branches, and mutants at 27 of 30
-and 17 of 20, with the same six survivors as top-route-2:
+and 17 of 20, with the same six survivors as top-route-2.
 
-====  ======================================================================
-No.   Mutation (from the sign-off report)
-====  ======================================================================
-3     ``distributor.v:98``, ``green_column == 3'd7`` stuck at 1 in
-      ``chroma_active``
-5     ``code_buffer.v:135``, bit 2 of ``slot_written``'s reset value
-      inverted in lane 5's buffer
-8     ``lane_transpose.v:41``, ``write_row == g`` stuck at 1 in the clock
-      gate of lane 2's green row 7
-92    ``lane_rice.v:21``, the reset of lane 4's estimator 3 coder state
-      held off
-104   ``lane_coefstore.v:28``, the reset term of lane 1's coefficient entry
-      11 clock gate held off
-109   ``recon.v:53``, the reset of ``read_buffer`` held on
-====  ======================================================================
+====  ==========================================  ==========================================
+No.   Mutation (from the sign-off report)         Finding
+====  ==========================================  ==========================================
+3     ``distributor.v:98``, ``green_column ==     Equivalent, proved. A row's green
+      3'd7`` stuck at 1 (the whole condition      transfers always come as columns 0 to 7
+      becomes ``green_valid``)                    in eight cycles, and green wins the bus
+                                                  in those cycles, so the chroma sequence
+                                                  restarts unseen. The distributor's own
+                                                  RTL check catches it, but the command
+                                                  strips RTL checks.
+5     ``code_buffer.v:135``, lane 5's slot-0      Equivalent, proved with one assumption
+      written count resets to 4                   (no header in the first three cycles
+                                                  after reset, which the rate controller
+                                                  gives). The count is rewritten by the
+                                                  lane's first word long before the
+                                                  merger reads it.
+8     ``lane_transpose.v:41``, lane 2's green     Equivalent by argument. Row 7 also
+      row 7 reloads on every green write          reloads on writes of rows 0 to 6, which
+                                                  the ``row_room`` rule keeps outside the
+                                                  time row 7 holds live data (the RTL
+                                                  check ``row_into_busy_store``).
+92    ``lane_rice.v:21``, lane 4's estimator 3    Equivalent by argument. Every block
+      coder state keeps its value through reset   starts with a DC coefficient, which
+                                                  loads the state before it is used.
+104   ``lane_coefstore.v:28``, lane 1's           Equivalent by argument. No slot is read
+      coefficient entry 11 keeps its value        before the column pass has rewritten
+      through reset                               it, since reset clears ``slots_ready``.
+109   ``recon.v:53``, ``read_buffer`` loads 1     Control side proved, data side by
+      during reset                                argument. Every read loads
+                                                  ``read_buffer`` on the same edge, so
+                                                  the old value is never used.
+====  ==========================================  ==========================================
 
-These have no better test yet. The IR figure is an estimate, since the
-SRAMs count with their Liberty power plus the specification's 6 and 3 mW,
-and their timing rests on typical-only views with a 10% derate.
+The findings come from scratch work that is not part of the project. Each
+mutation was copied from the command's own mutated netlist into a copy of
+the RTL, and all twelve testbench runs passed on every one. A random
+comparison against the clean RTL then hashed every output each cycle over
+eight seeds of 800,000 cycles, with 480 core resets, 179 ring resets, 735
+configuration changes and 407 framing errors in mid-traffic, and found no
+difference for any of the six. The proofs were model checks of the
+original against the mutant on the units named, each first seen to fail
+on a planted difference. Proofs of 92, 104 and the data side of 109 did
+not finish in 40 to 50 minutes, so those three rest on the argument and
+the random runs. No better test was written, since none was found that
+any input can fail.
 
 Excerpts of the flow's final reports (``make excerpts``)::
 
