@@ -70,3 +70,8 @@ max = 300
 [[goal]]
 figure = "bench_header_latency_cycles"
 max = 450
+
+# outline at RTL freeze: 2:1 die of 457.92 x 228.96 um around the tiles
+[[goal]]
+figure = "die_area_um2"
+max = 104846

@@ -22,3 +22,8 @@ uncertainty_ns = [0.008, 0.027]
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline at RTL freeze: 58% starting utilization, 93.582 x 93.420 um die
+[[goal]]
+figure = "die_area_um2"
+max = 8743
