@@ -502,18 +502,87 @@ the band, fed by four rows of bumps (run top-ir-1).
 Size
 ----
 
-============================================  ======  ====================  ======
-Lane unit                                     Cells   Top unit              Cells
-============================================  ======  ====================  ======
-Row input, two transpose stores               4,500   Staging               1,500
-DCT-II, row and column passes                 6,500   Reconstruction        5,500
-Coefficient store, zigzag read                3,000   Distributor, row bus  1,500
-Quantizer                                     1,500   Lane buffers (x8)     2,000
-Coder and packer                              2,500   Rate controller       2,000
-Estimators (4 x 1,600)                        6,400   Merger                1,500
-Control, clock gates                          1,600   Ring, synchronizers   3,000
-Lane                                          26,000  Top                   17,000
-============================================  ======  ====================  ======
+The plan gave each unit a cell count before the RTL was written. The tables
+below set those estimates beside the counts of the synthesized netlists of
+the frozen RTL, run lane-syn-1 for the lane and the top synthesis of the
+frozen RTL (the netlist that top-route-3 signed off) for the top. Counts are
+standard cells after synthesis, before the one-for-one scan swap, repair and
+the clock tree. The top's count leaves out the eight tiles and ten SRAMs.
+The number of estimators (2 to 6, planned 4) was set at the first synthesis
+to bring a lane nearest 26,000 cells, which gave six.
 
-The number of estimators (2 to 6, planned 4) is set at the first synthesis to
-bring a lane nearest 26,000 cells.
+The flat netlists keep the hierarchy only in register names, so the units
+were counted in a second synthesis of the same RTL with the same script and
+settings, in which each module's cells are kept together after the logic has
+been optimized across module borders. It gives the same cells, type for type,
+as the recorded netlists. Some cells stay in a level's own module. At the
+lane, those in the input cones of the lane's own registers are counted with
+those registers. The rest, and all such cells at the top, lie on nets
+between units and are listed as not attributed.
+
+================================  ===============================  ==================  ==================
+Lane unit                         Instances                        Estimate            Measured
+================================  ===============================  ==================  ==================
+Row input, two transpose stores   row input registers,             4,500               2,445
+                                  ``u_green``, ``u_chroma``
+DCT-II, row and column passes     ``u_rowpass``, ``u_colpass``     6,500               7,540
+Coefficient store, zigzag read    ``u_coefstore``, ``u_zigzag``    3,000               3,890
+Quantizer                         ``u_coder.u_quant``              1,500               956
+Coder and packer                  rest of ``u_coder``,             2,500               2,618
+                                  ``u_packer``
+Estimators                        ``g_estimator[0..5]``            6,400 (4 x 1,600)   6,813 (6 x 1,136)
+Control, clock gates              ``u_control``, three gates,      1,600               109
+                                  reset and stall registers
+Scale, word and count registers   lane level                       none                1,109
+Not attributed                    between units                    none                576
+Lane                                                               26,000              26,056
+================================  ===============================  ==================  ==================
+
+The lane meets its estimate as a whole but not unit by unit. The transform
+and the coefficient store came out larger than planned, and the row input,
+the transpose stores, the quantizer and control smaller. The registers that
+hold the scale and its candidates and those that send the words and counts
+had no row in the estimate. The six estimators measure 1,121 to 1,151 cells
+each. The figure of about 1,240 cells an estimator in lane-syn-1 also counts
+the candidate and count registers that each one adds at the lane level.
+
+================================  ===============================  ==================  ==================
+Top unit                          Instances                        Estimate            Measured
+================================  ===============================  ==================  ==================
+Staging                           ``u_writer``,                    1,500               1,048
+                                  ``stage[0..1].u_sram``
+Reconstruction                    ``u_recon``                      5,500               6,054
+Distributor, row bus              ``u_distributor``,               1,500               1,431
+                                  ``u_row_bus``
+Lane buffers                      ``lane[0..7].u_buffer``          2,000 (8 buffers)   5,821 (8 x 728)
+Rate controller                   ``u_rate``                       2,000               4,818
+Merger                            ``u_merger``                     1,500               1,270
+Ring, synchronizers               ``u_config_ring``,               3,000               4,122
+                                  ``u_config_core``, ``u_reset``
+Not attributed                    between units                    none                1,506
+Top                                                                17,000              26,070
+================================  ===============================  ==================  ==================
+
+The top is 9,070 cells above its estimate. Most of the excess comes from
+registers that hold data and from the inverters behind them. Every flop is a
+DFFHQNx1, whose only output is inverted, so a register whose value is passed
+on as it is needs an inverter behind it. The top has 10,061 flops and 5,180
+such inverters, 2,069 of them behind reconstruction's 2,420 flops, most of
+which form its 19-word row window. The units that grew are these:
+
+* The lane buffers (+3,821). Each holds 384 flops, a four-word write queue
+  of 65 bits an entry and the 64-bit read-data register that top-place-2
+  put beside each code SRAM, where the estimate allowed 250 cells a buffer.
+* The rate controller (+2,818). Its report registers (392 flops), word-sum
+  trees and budget comparisons are built once for each of seven sizes, the
+  slice and its six estimates, and the table read selects seven 12-bit
+  values from the padded table. The estimate was made when four estimators
+  were planned.
+* The ring and synchronizers (+1,122). The 454-bit configuration is held
+  four times, in the ring's shift chain and ring registers and in the core's
+  shadow and working copies, and the two units hold 1,933 flops in all.
+* The cells between units (1,506), which no estimate covered. Most of them
+  (1,303) are inverters on nets that leave a unit.
+
+Reconstruction is 554 cells above its estimate, and staging, the merger and
+the distributor with the row bus are 751 below theirs together.
