@@ -146,15 +146,32 @@ module rawenc_tb;
     $fatal(1, "rawenc_tb stopped");
   endfunction
 
-  function automatic bit draw(inout int unsigned state, input int percent);
-    if (percent >= 100)
-      return 1'b1;
-    if (percent <= 0)
-      return 1'b0;
-    state ^= state << 13;
-    state ^= state >> 17;
-    state ^= state << 5;
-    return (state % 100) < percent;
+  // Random gaps and stalls: one xorshift state for each, stepped only for a
+  // percentage between 0 and 100. The state is passed by value and written
+  // back by the caller: with an inout argument, the sign-off command's
+  // simulator build (split C functions) reset the state on every call, so
+  // that every draw hit and no gap or stall was ever made.
+  function automatic int unsigned draw_next(input int unsigned state);
+    int unsigned next = state;
+    next ^= next << 13;
+    next ^= next >> 17;
+    next ^= next << 5;
+    return next;
+  endfunction
+
+  // Counts the draws below 100%, their misses and the misses expected, so
+  // that a run whose random gaps or stalls never missed fails.
+  int unsigned draws_made = 0;
+  int unsigned draws_missed = 0;
+  real misses_expected = 0.0;
+
+  function automatic bit draw_hit(input int unsigned state, input int percent);
+    bit hit = (state % 100) < percent;
+    draws_made++;
+    if (!hit)
+      draws_missed++;
+    misses_expected += (100 - percent) / 100.0;
+    return hit;
   endfunction
 
   function automatic int unsigned next_noise();
@@ -199,6 +216,8 @@ module rawenc_tb;
   always @(negedge clk) begin : port_cycle
     bit take_beat;
     bit take_word;
+    bit offer;
+    bit ready_draw;
     logic [63:0] noise;
     cycle++;
 
@@ -221,7 +240,12 @@ module rawenc_tb;
     // use of them shows up as a mismatch. Staging is empty after a core
     // reset, so a beat offered in the first free cycle must be taken.
     if (!offer_held) begin
-      if (beats_taken < send_limit && draw(gap_state, gap_percent)) begin
+      offer = beats_taken < send_limit && gap_percent > 0;
+      if (offer && gap_percent < 100) begin
+        gap_state = draw_next(gap_state);
+        offer = draw_hit(gap_state, gap_percent);
+      end
+      if (offer) begin
         noise = {next_noise(), next_noise()} & 64'hF000_F000_F000_F000;
         in_valid = 1'b1;
         in_last = beat_words[beats_taken][64];
@@ -253,7 +277,12 @@ module rawenc_tb;
         fail($sformatf("output word %0d changed while stalled: %b %h_%h, was %h",
                        words_taken, out_valid, out_last, out_data, stalled_word));
     end
-    out_ready = reset_seen && draw(ready_state, ready_percent);
+    ready_draw = ready_percent >= 100;
+    if (reset_seen && ready_percent > 0 && ready_percent < 100) begin
+      ready_state = draw_next(ready_state);
+      ready_draw = draw_hit(ready_state, ready_percent);
+    end
+    out_ready = reset_seen && ready_draw;
     take_word = out_valid === 1'b1 && out_ready;
     if (take_word) begin
       check_word();
@@ -600,6 +629,11 @@ module rawenc_tb;
     ready_percent = 100;
     repeat (DRAIN_CYCLES)
       @(posedge clk);
+
+    // More than 20 misses expected and none made: the draws are broken.
+    if (misses_expected > 20.0 && draws_missed == 0)
+      fail($sformatf("%0d random gap and stall draws, %0.1f misses expected, none made",
+                     draws_made, misses_expected));
 
     $display("rawenc_tb %s seed %0d: %0d slices, %0d words checked, %0d beats sent, %0d status reads, %0d core resets, %0d ring resets, %0d first-cycle beats after a core reset",
              test_name, seed, slices_ended, words_checked, beats_taken, status_reads, core_resets,
