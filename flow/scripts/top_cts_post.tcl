@@ -76,4 +76,5 @@ foreach name $::sram_clocks {
 global_connect
 detailed_placement
 
+source [file join [file dirname [info script]] scan_reorder.tcl]
 source [file join [file dirname [info script]] cts_repair.tcl]

@@ -18,3 +18,19 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 puts "top_cts_pre: [llength $::sram_clocks] SRAM clock pins taken off the tree"
+
+# Timing repair after the tree may rebuild the logic behind a port and take
+# its buffer with it, which leaves the port on bare logic (out_ready once
+# did). The buffer next to each signal port is kept as placed.
+set kept 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} continue
+  set inst [[lindex $iterms 0] getInst]
+  if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+  $inst setDoNotTouch 1
+  incr kept
+}
+puts "top_cts_pre: $kept port buffers kept"

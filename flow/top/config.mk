@@ -64,8 +64,12 @@ export POST_CTS_TCL = flow/scripts/top_cts_post.tcl
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 5
 
-# routing
+# routing: no repair at global route. Its clock wire estimates read the
+# top's registers 20 to 40 ps late against extraction, so its hold repair
+# padded paths that met (4,400 buffers at 788 ends). The routed design gets
+# its last repair on extracted parasitics instead.
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/band_routing.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # finishing: the tiles' layout goes into the GDS, and the fakerams stay
 # black boxes
