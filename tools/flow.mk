@@ -84,7 +84,7 @@ $(LANE_RESULTS)/2_floorplan.odb: $(LANE_RESULTS)/1_synth.odb flow/lane/config.mk
 $(LANE_RESULTS)/3_3_place_gp.odb $(LANE_DEF) &: $(LANE_RESULTS)/2_floorplan.odb $(LANE_PLACE_SCRIPTS)
 	$(LANE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/3_3_place_gp.odb flow/scripts/scan_enable_tree.tcl
+$(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/3_3_place_gp.odb tools/scan_enable_tree.tcl
 	$(LANE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # slow-corner timing of a placed level: $(call placed_timing,ODB,SDC,LIBS,LOOPS,REPORT)
@@ -194,7 +194,8 @@ LANE_VIEWS := $(LANE_ABSTRACT)/rawenc_lane.lef $(foreach corner,ss tt ff,$(LANE_
 # top
 TOP_RESULTS := $(call orfs_results,top,rawenc)
 TOP_DEF := $(TOP_RESULTS)/3_3_place_gp.def
-TOP_ORFS = $(ORFS) DESIGN_CONFIG=flow/top/config.mk SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) VERILOG_FILES='$(TOP_RTL)'
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=flow/top/config.mk SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) VERILOG_FILES='$(TOP_RTL)' \
+	PRE_DETAIL_PLACE_TCL=tools/top_settings.tcl POST_DETAIL_ROUTE_TCL=tools/route_eco.tcl
 
 $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(LANE_ABSTRACT)/rawenc_lane_ss.lib
 	$(call synthesize,rawenc,$(TOP_SDC),$(TOP_RTL),$(@D),rawenc_lane,$(SRAM_LIBS) $(LANE_ABSTRACT)/rawenc_lane_ss.lib)
@@ -220,7 +221,7 @@ $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_DEF) &: $(TOP_RESULTS)/2_floorplan.odb $(T
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 TOP_LEGAL_DEF := $(TOP_RESULTS)/3_5_place_dp.def
-$(TOP_RESULTS)/3_place.odb $(TOP_LEGAL_DEF) &: $(TOP_RESULTS)/3_3_place_gp.odb flow/scripts/scan_enable_tree.tcl flow/scripts/legal_def.tcl
+$(TOP_RESULTS)/3_place.odb $(TOP_LEGAL_DEF) &: $(TOP_RESULTS)/3_3_place_gp.odb tools/scan_enable_tree.tcl flow/scripts/legal_def.tcl tools/top_settings.tcl
 	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 TOP_TIMING_LIBS := $(SLOW_LIBS) $(SRAM_LIBS) $(LANE_ABSTRACT)/rawenc_lane_ss.lib
@@ -231,7 +232,7 @@ $(TOP_RESULTS)/3_3_place_gp_timing.rpt: $(TOP_RESULTS)/3_3_place_gp.odb flow/scr
 $(TOP_RESULTS)/3_place_timing.rpt: $(TOP_RESULTS)/3_place.odb flow/scripts/report_timing.tcl
 	$(call placed_timing,$<,$(TOP_SDC),$(TOP_TIMING_LIBS),$(TOP_LOOPS),$@)
 
-TOP_CTS_SCRIPTS := $(CTS_SCRIPTS) flow/scripts/top_cts_pre.tcl flow/scripts/top_cts_post.tcl
+TOP_CTS_SCRIPTS := $(CTS_SCRIPTS) flow/scripts/top_cts_pre.tcl flow/scripts/top_cts_post.tcl flow/scripts/scan_reorder.tcl
 TOP_FAST_LIBS := $(FAST_LIBS) $(SRAM_LIBS) $(LANE_ABSTRACT)/rawenc_lane_ff.lib
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_SCRIPTS) $(TOP_SDC)
@@ -247,7 +248,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/scripts/band_routing.t
 	$(TOP_ORFS) do-5_1_grt
 	$(call route_overflow,build/flow/top/logs/asap7/rawenc/base/5_1_grt.log,$(TOP_OVERFLOW_LIMIT))
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb tools/route_eco.tcl
 	$(TOP_ORFS) do-5_2_route
 	$(call route_clean,build/flow/top/logs/asap7/rawenc/base/5_2_route.log)
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc

@@ -33,7 +33,7 @@ export SCAN_CHAINS = clk 0 4
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/scripts/placed_report.tcl
-export PRE_RESIZE_TCL = flow/scripts/scan_enable_tree.tcl
+export PRE_RESIZE_TCL = tools/scan_enable_tree.tcl
 
 # clock tree: budgets are re-read and timing repaired after the tree
 export PRE_CTS_TCL = flow/scripts/clock_wires.tcl

@@ -49,7 +49,7 @@ export SCAN_NOT_LAST = *first_stage*
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/scripts/placed_report.tcl
-export PRE_RESIZE_TCL = flow/scripts/scan_enable_tree.tcl
+export PRE_RESIZE_TCL = tools/scan_enable_tree.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/legal_def.tcl
 
 # clock tree: SRAM clocks join the register tree after it is built, and
