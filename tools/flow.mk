@@ -32,7 +32,9 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQNx2* DFFHQNx3* DFFHQx4* DFFL
 CLOCK_TREE := -sink_clustering_enable -repair_clock_nets -max_skew 20 \
 	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's do- steps have no prerequisites among them, so its make must
+# run them one at a time even when ours runs with -j.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(PNR) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' CTS_ARGS='$(CLOCK_TREE)'
 PNR_RUN = $(PNR) -exit -threads $(THREADS)
 
