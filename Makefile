@@ -19,7 +19,7 @@ include tools/flow.mk
 .PHONY: synth-lane floorplan-lane place-lane legalize-lane abstract-lane
 .PHONY: synth-top floorplan-top place-top legalize-top
 .PHONY: cts-lane route-lane gds-lane lane cts-top route-top gds-top top views signoff pictures excerpts
-.PHONY: check-floorplan-lane check-floorplan-top check-floorplan-bad ci-flow ci
+.PHONY: check-floorplan-lane check-floorplan-top check-floorplan-bad ci-flow ci-top-flow ci
 
 synth-lane: $(LANE_NETLIST)
 floorplan-lane: $(LANE_RESULTS)/2_floorplan.odb
@@ -49,11 +49,12 @@ views: $(LANE_VIEWS) $(foreach view,.gds .lef _ss.lib _ff.lib .v .spef .sdc,$(TO
 
 # Both levels from a clean checkout to GDS, sign-off at each, lane first,
 # and the project's own checks. Every step runs, and the target fails if
-# any of them failed.
+# any of them failed. SIGNOFF_FLAGS=--release runs the release bars.
+SIGNOFF_FLAGS ?=
 signoff: lane top
 	status=0; \
-	signoff run signoff/rawenc_lane.toml -j 8 --out build/signoff/rawenc_lane || status=1; \
-	signoff run signoff/rawenc.toml -j 8 --out build/signoff/rawenc || status=1; \
+	signoff run signoff/rawenc_lane.toml $(SIGNOFF_FLAGS) -j 8 --out build/signoff/rawenc_lane || status=1; \
+	signoff run signoff/rawenc.toml $(SIGNOFF_FLAGS) -j 8 --out build/signoff/rawenc || status=1; \
 	$(MAKE) --no-print-directory round-trip reset-xcheck flat-timing vt-share scan-shift-lane scan-shift-top || status=1; \
 	exit $$status
 
@@ -121,17 +122,39 @@ check-floorplan-bad: $(LANE_DEF)
 
 # Lane through global placement, its checks, the equivalence check of the
 # placed netlist and the early sign-off run.
-ci-flow: build/ci/lane/checks.log build/equivalence/lane/report.json $(LANE_RESULTS)/3_3_place_gp_timing.rpt
-	$(MAKE) --no-print-directory check-floorplan-lane
-	signoff run signoff/rawenc_lane.toml --early $(LANE_DEF)
+ci-flow: build/ci/lane/checks.log build/equivalence/lane/report.json $(LANE_RESULTS)/3_3_place_gp_timing.rpt \
+	check-floorplan-lane early-lane
 
-# Every landing: the sign-off command's quick groups at both levels, with
-# coverage at 90% of lines and branches, the lane's flow above, and the top
-# placed on the lane's abstract for its own early run and floorplan check.
-ci: ci-flow build/ci/top/checks.log
-	python3 model/rawenc_model.py --selftest
+# top placed on the routed lane's views
+ci-top-flow: build/ci/top/checks.log check-floorplan-top early-top
+
+# Early sign-off runs, with a core for each of the six timing sessions
+# (two modes at three corners).
+.PHONY: early-lane early-top
+early-lane: $(LANE_DEF)
+	signoff run signoff/rawenc_lane.toml --early $(LANE_DEF) -j 6
+
+early-top: $(TOP_DEF) $(LANE_VIEWS)
+	signoff run signoff/rawenc.toml --early $(TOP_DEF) -j 6
+
+# sign-off groups on the sources, coverage at 90% of lines and branches
+.PHONY: ci-groups-lane ci-groups-top model-selftest
+ci-groups-lane:
 	signoff run signoff/rawenc_lane.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_lane
+
+ci-groups-top:
 	signoff run signoff/rawenc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_top
-	$(MAKE) --no-print-directory round-trip reset-xcheck check-floorplan-bad
-	$(MAKE) --no-print-directory check-floorplan-top
-	signoff run signoff/rawenc.toml --early $(TOP_DEF)
+
+model-selftest:
+	python3 model/rawenc_model.py --selftest
+
+# Every landing: the quick sign-off groups at both levels, the lane's flow,
+# the top's placement with its checks, and our own simulations. The groups
+# need no layout, so everything runs side by side and the top's mutants
+# set the pace. Each step keeps its own thread count, output is printed a
+# step at a time, and every step runs even after one has failed.
+CI_JOBS := 6
+CI_STEPS := ci-groups-top ci-flow ci-top-flow ci-groups-lane model-selftest round-trip reset-xcheck check-floorplan-bad
+
+ci:
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target --keep-going $(CI_STEPS)
