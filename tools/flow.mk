@@ -273,21 +273,24 @@ $(TOP_RESULTS)/6_final_ss.rpt: $(TOP_RESULTS)/6_final.odb flow/scripts/report_ti
 $(TOP_RESULTS)/6_final_ff.rpt: $(TOP_RESULTS)/6_final.odb flow/scripts/report_timing.tcl
 	$(call stage_timing,$<,$(TOP_SDC),$(TOP_FAST_LIBS),$(TOP_LOOPS),$@,extracted,min)
 
-# Hand-off views of the top: GDS, LEF, SS and FF Liberty, netlist, SPEF
-# and the constraints, each Liberty corner in a session of its own.
+# Hand-off views of the top: GDS, the layout tool's abstract, SS and FF
+# Liberty, netlist and SPEF, each Liberty corner in a session of its own.
+# The Makefile finishes the LEF and writes the constraints. What only feeds
+# those steps stays in the work folder.
 TOP_VIEWS := build/views/rawenc
-TOP_VIEW_INPUTS := $(TOP_RESULTS)/6_final.odb $(TOP_VIEWS).sdc flow/scripts/block_views.tcl
-top_view = $(call level_view,$(TOP_RESULTS)/6_final.odb,$(TOP_VIEWS).sdc,rawenc_$(1),$(2),$(TOP_VIEWS)_$(1).lib,$(3))
+TOP_VIEW_WORK := build/views/work
+TOP_VIEW_INPUTS := $(TOP_RESULTS)/6_final.odb $(TOP_VIEW_WORK)/rawenc_model.sdc flow/scripts/block_views.tcl
+top_view = $(call level_view,$(TOP_RESULTS)/6_final.odb,$(TOP_VIEW_WORK)/rawenc_model.sdc,rawenc_$(1),$(2),$(TOP_VIEWS)_$(1).lib,$(3))
 
-$(TOP_VIEWS).sdc: $(TOP_SDC)
+$(TOP_VIEW_WORK)/rawenc_model.sdc: $(TOP_SDC)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(TOP_VIEWS).lef $(TOP_VIEWS)_ss.lib $(TOP_VIEWS).spef &: $(TOP_VIEW_INPUTS)
-	$(call top_view,ss,$(TOP_TIMING_LIBS),LEF_OUT=$(TOP_VIEWS).lef SPEF_OUT=$(TOP_VIEWS).spef)
+$(TOP_VIEW_WORK)/rawenc_abstract.lef $(TOP_VIEWS)_ss.lib $(TOP_VIEWS).spef &: $(TOP_VIEW_INPUTS)
+	$(call top_view,ss,$(TOP_TIMING_LIBS),LEF_OUT=$(TOP_VIEW_WORK)/rawenc_abstract.lef SPEF_OUT=$(TOP_VIEWS).spef)
 
 $(TOP_VIEWS)_ff.lib: $(TOP_VIEW_INPUTS)
-	$(call top_view,ff,$(TOP_FAST_LIBS))
+	$(call top_view,ff,$(TOP_FAST_LIBS),SPEF_OUT=$(TOP_VIEW_WORK)/rawenc_ff.spef)
 
 $(TOP_VIEWS).v: $(TOP_RESULTS)/6_final.v
 	cp $< $@
