@@ -20,6 +20,7 @@ include tools/flow.mk
 .PHONY: synth-top floorplan-top place-top legalize-top
 .PHONY: cts-lane route-lane gds-lane lane cts-top route-top gds-top top views signoff pictures excerpts
 .PHONY: check-floorplan-lane check-floorplan-top check-floorplan-bad ci-flow ci-top-flow ci
+.PHONY: views-check views-check-bad
 
 synth-lane: $(LANE_NETLIST)
 floorplan-lane: $(LANE_RESULTS)/2_floorplan.odb
@@ -44,8 +45,69 @@ route-top: $(TOP_RESULTS)/5_1_grt_timing.rpt $(TOP_RESULTS)/5_route.odb
 gds-top: $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final_ss.rpt $(TOP_RESULTS)/6_final_ff.rpt
 top: gds-top
 
-# hand-off views: the lane's for the top, and the top's for integration
-views: $(LANE_VIEWS) $(foreach view,.gds .lef _ss.lib _ff.lib .v .spef .sdc,$(TOP_VIEWS)$(view))
+# Hand-off views: the lane's for the top, and the top's for integration,
+# read back once they are written.
+TOP_HANDOFF := $(foreach view,.gds .lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc,$(TOP_VIEWS)$(view)) \
+	build/views/rawenc_lane.v build/views/rawenc_lane.spef
+views: $(LANE_VIEWS) $(TOP_HANDOFF) views-check
+
+# The abstract with supply pins on M9 alone and one obstruction through M8
+$(TOP_VIEWS).lef: $(TOP_VIEW_WORK)/rawenc_abstract.lef scripts/abstract_lef.py
+	python3 scripts/abstract_lef.py $< $@
+
+build/views/rawenc_lane.v: $(LANE_RESULTS)/6_final.v
+	cp $< $@
+
+# the extraction that the lane's SS view was written from
+build/views/rawenc_lane.spef: $(LANE_ABSTRACT)/rawenc_lane_ss.lib
+	cp $(LANE_ABSTRACT)/rawenc_lane_ss.spef $@
+
+# Each mode's constraints, read on the routed top with both corners, so
+# that their mean-arrival references are written out as register pins.
+TOP_VIEW_LEFS := $(CELL_LEFS) $(SRAM_LEFS) $(LANE_ABSTRACT)/rawenc_lane.lef
+TOP_VIEW_NETWORK := $(TOP_VIEWS).v $(TOP_VIEWS).spef $(LANE_VIEWS)
+
+$(TOP_VIEWS)_func.sdc $(TOP_VIEWS)_shift.sdc: $(TOP_VIEWS)_%.sdc: constraints/rawenc_%.sdc $(TOP_VIEW_NETWORK) scripts/handoff_sdc.tcl
+	LEF_FILES='$(TOP_VIEW_LEFS)' SLOW_LIB_FILES='$(TOP_TIMING_LIBS)' FAST_LIB_FILES='$(TOP_FAST_LIBS)' \
+	NETLIST=$(TOP_VIEWS).v SPEF=$(TOP_VIEWS).spef SDC=$< OUT=$@ \
+	  openroad -exit -no_splash -threads $(THREADS) scripts/handoff_sdc.tcl > $(@:.sdc=.log) 2>&1 || (tail -20 $(@:.sdc=.log); exit 1)
+	grep -h '^FIGURE' $(@:.sdc=.log)
+
+# Read-back of the views: the timer on the hand-off netlist, Liberty, SPEF
+# and func constraints, setup at SS and hold at FF, then the script that
+# holds them to the flow's final reports, the netlist, the GDS and the pin
+# plan. $(call views_timing,LIBS,CHECK,LOG)
+define views_timing
+	mkdir -p $(dir $(3))
+	LEF_FILES='$(TOP_VIEW_LEFS)' LIB_FILES='$(1)' CHECK=$(2) NETLIST=$(TOP_VIEWS).v SPEF=$(TOP_VIEWS).spef SDC=$(TOP_VIEWS)_func.sdc \
+	  openroad -exit -no_splash -threads $(THREADS) scripts/views_timing.tcl > $(3).tmp 2>&1 || (tail -20 $(3).tmp; exit 1)
+	mv $(3).tmp $(3)
+endef
+
+VIEWS_CHECK := build/check/views
+$(VIEWS_CHECK)/timing_ss.log: $(TOP_VIEWS)_func.sdc $(TOP_VIEW_NETWORK) scripts/views_timing.tcl
+	$(call views_timing,$(TOP_TIMING_LIBS),max,$@)
+
+$(VIEWS_CHECK)/timing_ff.log: $(TOP_VIEWS)_func.sdc $(TOP_VIEW_NETWORK) scripts/views_timing.tcl
+	$(call views_timing,$(TOP_FAST_LIBS),min,$@)
+
+VIEWS_CHECK_INPUTS := $(LANE_VIEWS) $(TOP_HANDOFF) $(VIEWS_CHECK)/timing_ss.log $(VIEWS_CHECK)/timing_ff.log \
+	$(TOP_RESULTS)/6_final_ss.rpt $(TOP_RESULTS)/6_final_ff.rpt scripts/views_check.py
+views_check = python3 scripts/views_check.py --views build/views \
+	--flow-ss $(TOP_RESULTS)/6_final_ss.rpt --flow-ff $(TOP_RESULTS)/6_final_ff.rpt \
+	--timing-ss $(VIEWS_CHECK)/timing_ss.log --timing-ff $(VIEWS_CHECK)/timing_ff.log \
+	--config flow/top/config.mk --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+views-check: $(VIEWS_CHECK_INPUTS)
+	$(views_check)
+
+# A copy of the top's LEF with in_valid moved to the north edge, which the
+# check must refuse for that pin.
+views-check-bad: $(VIEWS_CHECK_INPUTS) scripts/break_lef_pin.py
+	python3 scripts/break_lef_pin.py $(TOP_VIEWS).lef $(VIEWS_CHECK)/rawenc_bad.lef
+	$(views_check) --lef $(VIEWS_CHECK)/rawenc_bad.lef > $(VIEWS_CHECK)/bad.log; status=$$?; \
+	  cat $(VIEWS_CHECK)/bad.log; \
+	  test $$status -ne 0 && grep -q '^FAIL: pins: 1 off their planned edge or layer, in_valid ' $(VIEWS_CHECK)/bad.log
 
 # Both levels from a clean checkout to GDS, sign-off at each, lane first,
 # and the project's own checks. Every step runs, and the target fails if
