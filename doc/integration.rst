@@ -1,0 +1,366 @@
+RAW encoder integration notes
+=============================
+
+The RAW encoder reaches the SoC as one hard macro, ``rawenc``, of
+457.92 x 228.96 um on ASAP7. It holds eight copies of the lane tile
+``rawenc_lane``, two fakeram_256x128 staging SRAMs and eight
+fakeram7_128x64 code SRAMs. Signals route on M2 to M7, the power grid goes
+up to M9, and the M9 straps are the macro's supply pins, which the SoC
+feeds from the microbumps above it. The core clock ``clk`` runs at
+1.125 GHz and the register ring at 100 MHz on its own clock ``ring_clk``.
+
+What the block does at its ports is given in the RAW encoder interface,
+and how it is built in the RAW encoder specification. The figures here come
+from the top's layout of run top-route-4 and the lane's of run lane-route-3
+(the layout of lane-route-2, unchanged), as ``make views`` writes them.
+
+Views
+-----
+
+``make views`` writes the views below into ``build/views/``. From a clean
+checkout it first builds both levels to GDS, and it ends with the
+read-back check below.
+
+===================================  ==============================================
+File                                 Contents
+===================================  ==============================================
+``rawenc.gds``                       The whole top, with the lane's layout merged
+                                     as eight instances of ``rawenc_lane``. The
+                                     SRAM cells are empty, because the kit's
+                                     fakerams have no layout.
+``rawenc.lef``                       Abstract: signal pins on their edges, ``VDD``
+                                     and ``VSS`` as M9 straps, M1 to M8 obstructed
+                                     over the whole outline.
+``rawenc_ss.lib``,                   Timing models at SS (0.63 V, 100 C) and FF
+``rawenc_ff.lib``                    (0.77 V, 0 C).
+``rawenc.v``                         Routed netlist of the top, the tiles as
+                                     instances of ``rawenc_lane``.
+``rawenc_lane.v``                    Routed netlist of the lane.
+``rawenc.spef``                      Extracted parasitics of the top.
+``rawenc_lane.spef``                 Extracted parasitics of the lane, which apply
+                                     to each of the eight instances.
+``rawenc_func.sdc``,                 Constraints of the functional and the scan
+``rawenc_shift.sdc``                 shift mode.
+``rawenc_lane.lef``,                 The lane's views that the top was built and
+``rawenc_lane_ss.lib``,              timed with.
+``rawenc_lane_tt.lib``,
+``rawenc_lane_ff.lib``
+===================================  ==============================================
+
+The folder also holds the logs of the sessions that wrote the views and
+the lane's by-products (its model constraints and a SPEF for each corner,
+all from one extraction), and ``work/`` holds what only feeds the top's
+views.
+
+The two Liberty corners are written in sessions of their own, because with
+several corners loaded the fast model would get the slow clock-to-output.
+They are written from the functional constraints without
+``set_driving_cell``, since a driver on the clock port would be counted
+into every arc. Every arc is timed against ``clk`` or ``ring_clk``. Each
+output arc appears twice, with late and with early times (the early group
+carries ``sdf_cond : "1'b1"``), and a timer takes them as parallel arcs,
+the later for setup and the earlier for hold.
+
+The layout tool's own abstract also lists short slivers of the M1, M2, M6
+and M8 straps at the east and west edges as supply pins. The hand-off LEF
+keeps its signal pins, and ``scripts/abstract_lef.py`` writes the supply
+pins and the obstruction again.
+
+The constraints under ``constraints/`` count the port budgets from the
+mean clock arrival at the registers, which they find through the sign-off
+command's ``at_mean_arrival``. The hand-off SDC files are those
+constraints read on the routed top at both corners and written out again
+by the timer (``scripts/handoff_sdc.tcl``). Each port delay then names the
+register nearest that mean as its ``-reference_pin``, so the files read
+without the sign-off command. They carry no comments, and the reason for
+each exception stands in the constraints under ``constraints/``.
+
+Read-back check
+~~~~~~~~~~~~~~~
+
+``make views-check`` reads the views back and holds them to the flow's own
+results and to the pin plan. The timer is OpenROAD, reading the hand-off
+netlist, the cells' and SRAMs' Liberty, the lane's views, ``rawenc.spef``
+and ``rawenc_func.sdc``. The check fails on a missing file, an unparsed
+report or any mismatch. ``make views-check-bad`` runs it on a copy of the
+LEF with ``in_valid`` moved to the north edge, and passes only when the
+check fails for that pin, which it did.
+
+==========================  =======================================  ==========================
+Item                        Compared with                            top-route-4
+==========================  =======================================  ==========================
+Setup slack, func, SS       the flow's final report, within 1 ps     +55.0 ps read back,
+                                                                     +54.9 ps in the flow
+Hold slack, func, FF        the flow's final report, within 1 ps     +8.1 ps read back,
+                                                                     +8.1 ps in the flow
+Signal pins                 netlist ports and GDS labels, by name    221 in each
+                            and direction
+Pin placement               the plan's edge, layers and span, and    every pin
+                            each GDS label on its LEF shape
+Supply pins                 M9 only, full height, labelled in the    42 straps each
+                            GDS
+Obstructions                M1 to M7 closed over the outline         M1 to M8 closed
+GDS instances               each level's netlist, master by master   31,919 at the top,
+                                                                     31,930 in the tile
+Liberty arcs, SS and FF     an arc against its own clock at every    every port but 18
+                            port, ``ring_clk`` for the ring and
+                            chain 37
+Liberty corners             FF clock-to-output below SS              329.2 against 560.6 ps
+                                                                     (``out_valid``)
+Constraints                 both modes, their clocks, nothing that   as planned
+                            needs the sign-off command
+==========================  =======================================  ==========================
+
+The 18 ports without an arc are the 16 ignored upper bits of the pixel
+fields (``in_data`` bits ``16p+12`` to ``16p+15``), which nothing reads,
+and ``test_mode`` and ``scan_en``, which the functional mode holds at 0.
+The shift constraints are checked for their clocks only, and are not
+timed by this check. The tile views are not compared with the tile's
+layout here, since the lane's own sign-off covers them.
+
+Pins
+----
+
+Every signal pin is a minimum-width shape at the die edge. The input
+stream enters at the west edge between the staging SRAMs, the output
+stream leaves at the east edge, and the clocks, resets, ring and scan
+pins sit in the south edge's centre channel between tile columns 1 and 2.
+Each group alternates between its two layers.
+
+=====  ======================================  ======  ======================  ===========
+Edge   Ports, in order from the low end        Layers  Span                    Pitch
+=====  ======================================  ======  ======================  ===========
+West   ``in_data[0]`` to ``in_data[63]``,      M4, M6  y 93.42 to 135.54 um    0.592 um
+       ``in_last``, ``in_ready``,                      (the band)
+       ``in_valid``
+East   ``out_data[0]`` to ``out_data[63]``,    M4, M6  y 93.42 to 135.54 um    0.592 um
+       ``out_last``, ``out_ready``,                    (the band)
+       ``out_valid``
+South  ``scan_in[0]`` to ``scan_in[37]``,      M3, M5  x 243.164 to            0.072 to
+       ``ring_*``, ``clk``, ``rst_n``,                 255.164 um (the         0.156 um
+       ``test_mode``, ``scan_en``,                     centre channel)
+       ``scan_out[0]`` to ``scan_out[37]``
+=====  ======================================  ======  ======================  ===========
+
+The south pins sit on the tracks of their layers, so their spacing varies.
+``clk`` lies on M5 at x = 249.36 um, near the middle of the channel, where
+the clock tree's root is.
+
+Supplies and power grid
+-----------------------
+
+``VDD`` and ``VSS`` are each 42 straps on M9, 2 um wide and the full
+height of the die, 10.8 um apart. The ``VSS`` straps lie at x = 3 to 5 um
+plus multiples of 10.8 um, and the ``VDD`` straps 3 um east of them. Below
+them the top has 2 um straps on M8 every 10.8 um, 0.544 um straps on M7
+every 5.4 um, M5 and M6 straps every 4.32 um and the cell rails on M1 and
+M2. The tiles are joined from M7 to their own M6 supply pins, and the SRAMs
+from M5 to their M4 pins. No signal of the top uses M8 or M9.
+
+The top's IR analysis was fed from the SoC's microbump array as the
+specification states it. Bump sites are 21.6 um apart along a row, one over
+every second strap pair, in five rows 45.792 um apart, with the middle row
+on the band. ``VDD`` and ``VSS`` alternate along each row and from row to
+row, which gives 53 ``VDD`` and 52 ``VSS`` bumps. Each bump's 12 um pad
+lands on 12 um of its own rail's strap, and the analysis feeds the rail at
+seven points 2 um apart along that piece (``scripts/feed_points.py``).
+
+===  ==============  =====================================  =====================================
+Row  Centre, y (um)  ``VDD`` bumps, x (um)                  ``VSS`` bumps, x (um)
+===  ==============  =====================================  =====================================
+0    22.896          7.0 + 43.2k, k = 0 to 10               25.6 + 43.2k, k = 0 to 9
+1    68.688          28.6 + 43.2k, k = 0 to 9               4.0 + 43.2k, k = 0 to 10
+2    114.48          as row 0                               as row 0
+3    160.272         as row 1                               as row 1
+4    206.064         as row 0                               as row 0
+===  ==============  =====================================  =====================================
+
+The drop figures below hold for this feed. A sparser or shifted bump map
+must be analysed again.
+
+Clocks
+------
+
+``clk`` and ``ring_clk`` are asynchronous to each other and may come from
+unrelated sources. Every crossing between them passes a two-flop
+synchronizer under a handshake, and is bounded to one core period
+(889 ps) each way.
+
+=============  ============  ===================  ===================  =========================
+Clock          Period        Insertion, SS        Insertion, FF        Mean arrival, SS, TT, FF
+=============  ============  ===================  ===================  =========================
+``clk``        0.889 ns      280.8 to 441.2 ps    171.3 to 271.1 ps    437.1, 324.7, 260.6 ps
+               (10 ns in
+               shift)
+``ring_clk``   10 ns         227.9 to 243.6 ps    138.1 to 148.7 ps    271.1, 198.6, 157.4 ps
+=============  ============  ===================  ===================  =========================
+
+The insertion delays are the Liberty models' shortest and longest clock
+tree paths from the pin, at 20 ps of input slew and a rising edge. The mean
+arrival is what the port budgets count from, as sign-off measured it in
+top-route-4. It is taken over the top's own registers, midway between
+early and late with the 5% derates, behind the BUFx4 driver that the
+constraints put at the pin. The SoC should therefore clock the logic on
+the far side of each port at the block's mean arrival, and then has the
+whole budget below. The hand-off constraints chose their reference
+registers on the views' own extraction, which puts the mean of ``clk`` at
+430.3 ps at SS and 255.8 ps at FF.
+
+The block keeps its own port registers close to that mean, and sign-off
+holds them within 5% of the period (44.45 ps for ``clk``). In top-route-4
+the ``clk`` port registers lie within 19.9 ps of the mean at SS, 16.1 ps at
+TT and 14.3 ps at FF, and the ``ring_clk`` ones within 6.6 ps. The top's
+own registers have a skew of 49.5 ps at SS. The tiles' clock pins are
+reached early (from 195.2 ps at SS in the flow's final report), because
+each tile's own tree adds about 200 to 230 ps at SS.
+
+At sign-off the top met setup by 62.6 ps at SS and hold by 5.3 ps at FF in
+the functional mode, and shift setup by 687.8 ps at SS (top-route-4).
+
+Resets
+------
+
+=====================  =================================  =====================================================
+Reset                  Kind                               Effect of this reset alone
+=====================  =================================  =====================================================
+``rst_n``              active low, asynchronous, passed   The core reset starts two cycles after ``rst_n``
+                       through a two-flop synchronizer    falls and ends four cycles after the synchronizer
+                       on ``clk``                         releases it. ``in_ready`` and ``out_valid`` are 0
+                                                          from its first cycle. Slices in flight are abandoned,
+                                                          a partly sent output slice too, the fullness and the
+                                                          framing error clear, and the core reloads its
+                                                          configuration from the ring before it codes again.
+``ring_rst_n``         active low, synchronous to         The chain and the ring registers return to their
+                       ``ring_clk``, timed like the       defaults, a request not yet acknowledged is
+                       other ring inputs                  withdrawn and the refused bit clears. The core
+                                                          keeps its working configuration, and traffic goes
+                                                          on.
+=====================  =================================  =====================================================
+
+In scan test (``test_mode`` at 1) the core reset comes straight from
+``rst_n``. At power-on the SoC should go through these steps:
+
+#. Start ``clk`` and ``ring_clk``, and hold ``rst_n`` and ``ring_rst_n``
+   low. ``rst_n`` must be low across at least two rising edges of ``clk``,
+   so that the synchronizer is sure to see it.
+#. Release ``ring_rst_n`` at a ``ring_clk`` edge. A ring strobe in the next
+   ring cycle is taken.
+#. If the defaults do not suit, shift the configuration in (486 cycles of
+   ``ring_shift``, chain bit 0 first) and pulse ``ring_update``. The
+   pending bit stays at 1 while the core is in reset.
+#. Release ``rst_n``. From the first cycle after the core reset ends
+   ``in_ready`` may be 1, and a beat taken then is beat 1 of a slice. The
+   core asks for its configuration only once its reset has ended, so the
+   update of step 3 serves that reload, the pending bit clears, and the
+   first slice is coded at the configured index.
+#. Reset the write DMA's stream with ``rst_n``, because an output slice
+   abandoned by a core reset is never completed.
+
+Port budgets
+------------
+
+The budgets are the specification's, counted from the mean clock arrival
+at the block's registers. The maximum is what the logic outside may take,
+and the minimum of 0 keeps every port's hold check. Every input is
+assumed to be driven by a BUFx4_ASAP7_75t_L, and every port to see a load
+of 5 fF.
+
+==============================================  ============  =============  ======
+Ports                                           Clock         Outside, ps    Mode
+==============================================  ============  =============  ======
+``in_valid``, ``in_data``, ``in_last``,         ``clk``       0 to 355       func
+``in_ready``
+``out_valid``, ``out_data``, ``out_last``,      ``clk``       0 to 310       func
+``out_ready``
+``ring_rst_n``, ``ring_shift``,                 ``ring_clk``  0 to 5000      func
+``ring_update``, ``ring_capture``,
+``ring_si``, ``ring_so``, ``scan_in[37]``,
+``scan_out[37]``
+``scan_in[36:0]``, ``scan_out[36:0]``           ``clk``       0 to 444,      func
+                                                              hold only
+``rst_n``                                       none          reaches the    func
+                                                              synchronizer
+                                                              within 889
+``test_mode``, ``scan_en``                      static        held at 0      func
+every port but the three below                  own clock     0 to 5000      shift
+``rst_n``, ``test_mode``, ``scan_en``           static        held at 1      shift
+==============================================  ============  =============  ======
+
+For example, the fabric read port may take up to 355 ps of the 889 ps
+cycle, counted from the block's mean arrival, to present a beat on
+``in_data``, and it must not change the beat before that arrival.
+
+Scan
+----
+
+The block has 38 scan chains, every flop on one of them. ``test_mode`` at
+1 opens every clock gate and passes ``rst_n`` straight to the core reset.
+``scan_en`` at 1 shifts. In shift both clocks run at 100 MHz, ``rst_n``
+is held at 1, and each chain shifts on its own clock's rising edge. The
+kit's scan flops have only an inverted output, so a chain may hold the
+complement of what was shifted in.
+
+=========  =================================  ============  ==================
+Chains     Contents                           Clock         Flops a chain
+=========  =================================  ============  ==================
+0 to 31    chain ``4k + c`` runs through      ``clk``       1,917 (c = 0 to 2),
+           lane ``k``'s chain ``c``                         1,918 (c = 3)
+32 to 35   the top's ``clk`` flops            ``clk``       1,816
+36         the top's ``clk`` flops            ``clk``       1,817
+37         the register ring                  ``ring_clk``  980
+=========  =================================  ============  ==================
+
+A full load takes 1,918 shift cycles, 19.2 us at 100 MHz. Our scan shift
+check (``make scan-shift-top``) passed on the routed netlist of
+top-route-4, with its tiles, shifting every one of the 38 chains at the
+lengths above, 71,413 flops in all.
+
+Power and IR drop
+-----------------
+
+Power is taken on the testbench's sustained workload at TT. The top counts
+each tile at the power of the lane's own sign-off run, once that run is
+linked to the tile GDS that the top merged.
+
+=================================  ==========================================  ===================
+Level                              Power, workload, TT                         Run
+=================================  ==========================================  ===================
+Lane tile, each                    9.261 mW                                    lane-route-3
+Whole macro, tiles included        153.6 mW                                    top-route-4
+=================================  ==========================================  ===================
+
+Of the macro's 153.6 mW, the eight tiles take 74.1 mW, the SRAMs 67.7 mW
+(31.7 mW in their views and the specification's 36 mW on top) and the
+top's own standard cells 11.8 mW, of which 6.4 mW is in registers and
+3.4 mW in the clock tree and clock gates.
+
+The static drop of 3% per rail is shared between the levels, because their
+drops add: 2% for the top and 1% inside a tile. The lane drops 0.229%
+(1.6 mV, lane-route-3). On the bump feed above, the top drops 1.17% on
+``VDD`` and 1.17% on ``VSS`` (8.2 mV, at the code SRAMs of lanes 7 and 2,
+top-route-4). Added to the tile's worst drops, the two levels take 1.40%
+and 1.39% of the 3% for each rail.
+
+Estimates and open items
+------------------------
+
+The fakeram SRAMs have typical views only, which the constraints derate by
+10% both ways. Every figure on a path into or out of an SRAM is therefore
+an estimate. No port arc of the top's Liberty passes through an SRAM (the
+read-back check traces each port's paths), so the port models do not rest
+on them. Paths inside the block to and from the SRAMs do. The SRAM power is the typical view's
+own, and the IR analysis adds the specification's 6 mW for each
+256x128 macro and 3 mW for each 128x64 macro.
+
+These items are open:
+
+* The SRAM cells of ``rawenc.gds`` are empty. The SoC must place the real
+  memories' layout in them, and the top's DRC and LVS saw them as black
+  boxes.
+* The top's timing models leave out exceptions given with ``-through`` or
+  ``-to``, so their ``scan_out`` arcs are tighter than the functional
+  constraints, which do not time ``scan_out`` for setup.
+* The hand-off constraints take one reference register for both corners,
+  where the flow takes the nearest at each. The read-back check found no
+  difference above 0.1 ps.
+* The top has no TT Liberty. TT figures come from the sign-off run.
