@@ -48,7 +48,7 @@ First review
      - serious
      - Overwrite models of both SRAMs of our own, used in every simulation.
      - ``workload`` on RTL and netlists (both staging buffers many times)
-     - passes on RTL and on the netlists of both levels (lane-route-2, top-route-1)
+     - passes on RTL and on the netlists of both levels (lane-route-3, top-route-4)
    * - R4
      - A ring reset cleared a request toggle that the core read as an
        update. An update could change registers under the core's copy, the
@@ -184,7 +184,7 @@ Second review
        is fed at the SoC's bumps. The run's notes give the power that each
        tile counted with.
      - top-level IR-drop run
-     - passes: 1.18% with each tile at the 9.261 mW of its own run (top-route-3). top-route-2 had counted the tiles at nothing and read 1.41%, and 2.47% once they were counted (top-ir-1)
+     - passes: 1.17% with each tile at the 9.261 mW of its own run (top-route-4), 1.18% in top-route-3. top-route-2 had counted the tiles at nothing and read 1.41%, and 2.47% once they were counted (top-ir-1)
    * - S3
      - Lane counts left out padding and headers, about 380 bits a slice, so
        a drain set to the channel's rate let the real buffer overflow

@@ -20,6 +20,9 @@ top-route-1     rawenc       sign-off    +78.7    0      +6.2      5           0
 top-route-2     rawenc       IR drop     +72.1    0      +4.7      n/a         0       n/a
 top-ir-1        rawenc       IR drop     n/a      n/a    n/a       n/a         n/a     n/a
 top-route-3     rawenc       sign-off    +84.2    0      +6.5      2           0       7,209
+lane-route-3    rawenc_lane  sign-off    +29.6    0      +9.6      0           0       5,552
+top-route-4     rawenc       sign-off    +62.6    0      +5.3      3           0       5,668
+flat-3          both         flat        +24.3    0      +7.2      n/a         n/a     n/a
 flat-2          both         flat        +24.3    0      +6.9      n/a         n/a     n/a
 flat-1          both         flat        +24.3    0      +4.1      n/a         n/a     n/a
 ==============  ===========  ==========  =======  =====  ========  ==========  ======  ===========

@@ -1,19 +1,19 @@
 name,figure,value
 rawenc,bench_header_latency_cycles,408
 rawenc,bench_slice_cycles,297
-rawenc,cell_area_um2,7208.6
+rawenc,cell_area_um2,5668.12
 rawenc,core_area_um2,104845
 rawenc,die_area_um2,104845
 rawenc,excepted_endpoints,2036
 rawenc,exceptions,17
-rawenc,hold_slack_ns,0.006463
+rawenc,hold_slack_ns,0.005339
 rawenc,max_delays_ns,0.889
 rawenc,period_ns,0.889
-rawenc,power_mw,154.383
-rawenc,setup_slack_ns,0.084205
+rawenc,power_mw,153.562
+rawenc,setup_slack_ns,0.06257
 rawenc,synth_cells,26070
 rawenc,timed_endpoints,45313
-rawenc,wire_length_um,479732
+rawenc,wire_length_um,458870
 rawenc_lane,bench_header_latency_cycles,408
 rawenc_lane,bench_slice_cycles,297
 rawenc_lane,cell_area_um2,5552.47
