@@ -86,6 +86,13 @@ report or any mismatch. ``make views-check-bad`` runs it on a copy of the
 LEF with ``in_valid`` moved to the north edge, and passes only when the
 check fails for that pin, which it did.
 
+The read-back matches the flow's own timing, which extracts the wires with
+the layout tool. The sign-off command extracts the same layout itself and
+read it 7.6 ps better in setup (+62.6 against +55.0 ps at SS) and 2.8 ps
+worse in hold (+5.3 against +8.1 ps at FF) in top-route-4. We did not trace
+that difference path by path, so an integrator timing with these views
+should count on the smaller of the two margins.
+
 ==========================  =======================================  ==========================
 Item                        Compared with                            top-route-4
 ==========================  =======================================  ==========================

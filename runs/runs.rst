@@ -23,6 +23,8 @@ top-route-3     rawenc       sign-off    +84.2    0      +6.5      2           0
 lane-route-3    rawenc_lane  sign-off    +29.6    0      +9.6      0           0       5,552
 top-route-4     rawenc       sign-off    +62.6    0      +5.3      3           0       5,668
 flat-3          both         flat        +24.3    0      +7.2      n/a         n/a     n/a
+release-1.0     both         release     +29.6,   0      +9.6,     0, 3        0       5,552,
+                                         +62.6           +5.3                          5,668
 flat-2          both         flat        +24.3    0      +6.9      n/a         n/a     n/a
 flat-1          both         flat        +24.3    0      +4.1      n/a         n/a     n/a
 ==============  ===========  ==========  =======  =====  ========  ==========  ======  ===========
