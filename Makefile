@@ -8,11 +8,13 @@ LANE_UNITS := coder coefstore colpass control dct8 estimator length packer quant
 LANE_RTL := rtl/rawenc_lane.v $(LANE_UNITS:%=rtl/lane_%.v) rtl/clock_gate.v
 LANE_SDC := constraints/rawenc_lane_func.sdc
 LANE_NETLIST := build/synth/lane/rawenc_lane.v
+LANE_UNITS_NETLIST := build/synth/lane_units/rawenc_lane.v
 
 # top, with the lane as a black box
 TOP_RTL := $(filter-out $(LANE_UNITS:%=rtl/lane_%.v),$(sort $(wildcard rtl/*.v)))
 TOP_SDC := constraints/rawenc_func.sdc
 TOP_NETLIST := build/synth/top/rawenc.v
+TOP_UNITS_NETLIST := build/synth/top_units/rawenc.v
 
 include tools/flow.mk
 
@@ -139,6 +141,32 @@ scan-shift-top: $(TOP_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.v
 # a copy of the placed lane with one scan input tied low, which must fail
 scan-shift-bad: $(LANE_DEF)
 	! $(scan_shift) lane $(LANE_RESULTS)/3_3_place_gp.v --cut
+
+# Cells of each unit for the size tables of the plan, from a second
+# synthesis of each level that keeps its modules. The script fails unless
+# that synthesis has the recorded netlist's cells, type for type, and every
+# cell falls in a row of the table.
+# $(call unit_sizes,LEVEL,UNIT_NETLIST,RECORDED_NETLIST,TOP)
+unit_sizes = python3 scripts/unit_sizes.py $(1) $(2) $(3) --top $(4) --liberty $(SLOW_LIBS)
+
+.PHONY: unit-sizes unit-sizes-bad
+unit-sizes: $(LANE_UNITS_NETLIST) $(LANE_NETLIST) $(TOP_UNITS_NETLIST) $(TOP_NETLIST) scripts/unit_sizes.py
+	$(call unit_sizes,lane,$(LANE_UNITS_NETLIST),$(LANE_NETLIST),rawenc_lane)
+	$(call unit_sizes,top,$(TOP_UNITS_NETLIST),$(TOP_NETLIST),rawenc)
+
+# Two inputs that the script must refuse: a copy of the lane's unit netlist
+# with one INVx1 turned into an INVx2, and the lane grouped without its
+# estimator row.
+UNIT_SIZES_BAD := build/check/unit_sizes
+unit-sizes-bad: $(LANE_UNITS_NETLIST) $(LANE_NETLIST) scripts/unit_sizes.py
+	mkdir -p $(UNIT_SIZES_BAD)
+	sed '0,/^  INVx1_ASAP7_75t_L /s//  INVx2_ASAP7_75t_L /' $(LANE_UNITS_NETLIST) > $(UNIT_SIZES_BAD)/rawenc_lane.v
+	! $(call unit_sizes,lane,$(UNIT_SIZES_BAD)/rawenc_lane.v,$(LANE_NETLIST),rawenc_lane) > $(UNIT_SIZES_BAD)/renamed.log
+	cat $(UNIT_SIZES_BAD)/renamed.log
+	grep -q '^FAIL: 2 cell types differ' $(UNIT_SIZES_BAD)/renamed.log
+	! $(call unit_sizes,lane,$(LANE_UNITS_NETLIST),$(LANE_NETLIST),rawenc_lane) --leave-out Estimators > $(UNIT_SIZES_BAD)/ungrouped.log
+	cat $(UNIT_SIZES_BAD)/ungrouped.log
+	grep -q '^FAIL: 6,813 cells in no unit' $(UNIT_SIZES_BAD)/ungrouped.log
 
 # layout pictures for the README and run records
 # $(call picture,DEF,LEFS,IMAGE,WIDTH), held under 200 KB

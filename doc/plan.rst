@@ -518,7 +518,14 @@ been optimized across module borders. It gives the same cells, type for type,
 as the recorded netlists. Some cells stay in a level's own module. At the
 lane, those in the input cones of the lane's own registers are counted with
 those registers. The rest, and all such cells at the top, lie on nets
-between units and are listed as not attributed.
+between units and are listed as not attributed. The lane's ``row_room``
+and slot-free registers count with control. A cell in the cones of
+registers of more than one row, as in the core reset's inverter tree, is
+counted with the row that has the most of those registers.
+
+``make unit-sizes`` repeats the second synthesis at both levels and prints
+the measured column. It fails unless that synthesis holds the recorded
+netlist's cells, type for type, and every cell falls in a row.
 
 ================================  ===============================  ==================  ==================
 Lane unit                         Instances                        Estimate            Measured
