@@ -43,10 +43,10 @@ PNR_RUN = $(PNR) -exit -threads $(THREADS)
 UNMATCHED := STA-03[4-6][0-9]\] .* not found|STA-047[0-9]\] .* does nothing
 SETUP_WARNINGS := ^Warning: There (is|are) [0-9]+
 
-# synthesis: $(call synthesize,DESIGN,SDC,RTL,OUT,BLACKBOXES,MACRO_LIBS)
+# synthesis: $(call synthesize,DESIGN,SDC,RTL,OUT,BLACKBOXES,MACRO_LIBS,SETTINGS)
 define synthesize
 	mkdir -p $(4)
-	DESIGN=$(1) SDC=$(2) RTL_FILES='$(3)' OUT=$(4) BLACKBOXES='$(5)' MACRO_LIBS='$(6)' \
+	DESIGN=$(1) SDC=$(2) RTL_FILES='$(3)' OUT=$(4) BLACKBOXES='$(5)' MACRO_LIBS='$(6)' $(7) \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(SYNTH) --run-record $(4)/run.json tools/synth.tcl \
 	  > $(4)/synth.log 2>&1 || (tail -20 $(4)/synth.log; exit 1)
 	grep -h "FLOW-040\|FLOW-042\|PROOF-001" $(4)/synth.log
@@ -300,6 +300,14 @@ $(TOP_VIEWS).gds: $(TOP_RESULTS)/6_final.gds
 
 build/ci/top/checks.log: $(TOP_DEF) $(TOP_SDC) flow/scripts/ci_checks.tcl
 	$(call placed_checks,$(TOP_DEF),$(TOP_SDC),$(CELL_LEFS) $(SRAM_LEFS) $(LANE_ABSTRACT)/rawenc_lane.lef,$(SLOW_LIBS) $(SRAM_LIBS) $(LANE_ABSTRACT)/rawenc_lane_ss.lib,$@)
+
+# Both levels again with every module kept after optimization across the
+# borders, for the cell count of each unit. The netlists are hierarchical.
+$(LANE_UNITS_NETLIST): $(LANE_RTL) $(LANE_SDC) tools/synth.tcl
+	$(call synthesize,rawenc_lane,$(LANE_SDC),$(LANE_RTL),$(@D),,,KEEP_UNITS=1)
+
+$(TOP_UNITS_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(LANE_ABSTRACT)/rawenc_lane_ss.lib
+	$(call synthesize,rawenc,$(TOP_SDC),$(TOP_RTL),$(@D),rawenc_lane,$(SRAM_LIBS) $(LANE_ABSTRACT)/rawenc_lane_ss.lib,KEEP_UNITS=1)
 
 # own simulation checks: the four-state simulator and Verilator
 SIM4 := poppy sim --threads 1 --build-threads 2

@@ -34,6 +34,13 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# For the cell count of each unit, every module is kept. The logic is still
+# optimized across their borders and only then grouped into the modules,
+# so the cells are those of the flat run.
+if {[info exists ::env(KEEP_UNITS)] && $::env(KEEP_UNITS)} {
+  set_keep_hierarchy -all -across
+}
+
 # sources
 set blackboxes [expr {[info exists ::env(BLACKBOXES)] ? $::env(BLACKBOXES) : ""}]
 set rtl_options {}
