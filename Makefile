@@ -16,13 +16,23 @@ TOP_SDC := constraints/rawenc_func.sdc
 TOP_NETLIST := build/synth/top/rawenc.v
 TOP_UNITS_NETLIST := build/synth/top_units/rawenc.v
 
+
+# Release 1.1 adds SRAM clock gates as an ECO on release 1.0's routed top.
+# rtl/ stays as released: the change is a patch, applied to a copy here,
+# and the ECO's design file names that copy and the checking SRAM models.
+ECO_PATCH := eco/sram_clock_gate.patch
+ECO_RTL_DIR := build/eco/rtl
+ECO_TOP_RTL := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(TOP_RTL))
+ECO_DESIGN := build/eco/design.json
+ECO_NETLIST := build/synth/top_eco/rawenc.v
+
 include tools/flow.mk
 
 .PHONY: synth-lane floorplan-lane place-lane legalize-lane abstract-lane
 .PHONY: synth-top floorplan-top place-top legalize-top
 .PHONY: cts-lane route-lane gds-lane lane cts-top route-top gds-top top views signoff pictures excerpts
 .PHONY: check-floorplan-lane check-floorplan-top check-floorplan-bad ci-flow ci-top-flow ci
-.PHONY: views-check views-check-bad
+.PHONY: views-check views-check-bad eco-rtl
 
 synth-lane: $(LANE_NETLIST)
 floorplan-lane: $(LANE_RESULTS)/2_floorplan.odb
@@ -46,6 +56,10 @@ cts-top: $(TOP_RESULTS)/4_cts_timing.rpt
 route-top: $(TOP_RESULTS)/5_1_grt_timing.rpt $(TOP_RESULTS)/5_route.odb
 gds-top: $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final_ss.rpt $(TOP_RESULTS)/6_final_ff.rpt
 top: gds-top
+
+# release 1.1, the SRAM clock gates on release 1.0's routed top
+.PHONY: eco
+eco: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final_ss.rpt $(ECO_RESULTS)/6_final_ff.rpt
 
 # Hand-off views: the lane's for the top, and the top's for integration,
 # read back once they are written.
@@ -110,6 +124,21 @@ views-check-bad: $(VIEWS_CHECK_INPUTS) scripts/break_lef_pin.py
 	$(views_check) --lef $(VIEWS_CHECK)/rawenc_bad.lef > $(VIEWS_CHECK)/bad.log; status=$$?; \
 	  cat $(VIEWS_CHECK)/bad.log; \
 	  test $$status -ne 0 && grep -q '^FAIL: pins: 1 off their planned edge or layer, in_valid ' $(VIEWS_CHECK)/bad.log
+
+# The patched RTL, rebuilt whenever rtl/ or the patch changes
+$(ECO_RTL_DIR)/.patched: $(wildcard rtl/*.v) $(ECO_PATCH)
+	rm -rf $(ECO_RTL_DIR)
+	mkdir -p $(ECO_RTL_DIR)
+	cp rtl/*.v $(ECO_RTL_DIR)/
+	patch --quiet --no-backup-if-mismatch -d $(dir $(ECO_RTL_DIR)) -p1 < $(ECO_PATCH)
+	touch $@
+
+$(ECO_TOP_RTL): $(ECO_RTL_DIR)/.patched
+
+$(ECO_DESIGN): design.json $(ECO_RTL_DIR)/.patched
+	sed -e 's#"rtl/#"$(ECO_RTL_DIR)/#' -e 's#"tb/models/fakeram#"eco/models/fakeram#' $< > $@
+
+eco-rtl: $(ECO_DESIGN)
 
 # Both levels from a clean checkout to GDS, sign-off at each, lane first,
 # and the project's own checks. Every step runs, and the target fails if
