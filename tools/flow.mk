@@ -344,3 +344,37 @@ flat-timing-placed: $(TOP_DEF) $(LANE_DEF)
 	LIB_FILES='$(SLOW_LIBS) $(SRAM_LIBS)' PARASITICS=none SDC=$(TOP_SDC) \
 	TOP_NETLIST=$(TOP_RESULTS)/3_3_place_gp.v LANE_NETLIST=$(LANE_RESULTS)/3_3_place_gp.v \
 	  $(PNR) -exit -threads 4 scripts/flat_timing.tcl
+
+# Release 1.1: the patched RTL's synthesis, which equivalence and the
+# SRAM gates' names follow, and the ECO on release 1.0's routed top as a
+# flow variant of its own. The ECO script writes the filled database that
+# the flow's final report and GDS steps take from there.
+$(ECO_NETLIST): $(ECO_TOP_RTL) $(TOP_SDC) tools/synth.tcl $(LANE_ABSTRACT)/rawenc_lane_ss.lib
+	$(call synthesize,rawenc,$(TOP_SDC),$(ECO_TOP_RTL),$(@D),rawenc_lane,$(SRAM_LIBS) $(LANE_ABSTRACT)/rawenc_lane_ss.lib)
+
+ECO_RESULTS := build/flow/top/results/asap7/rawenc/eco
+ECO_LOGS := build/flow/top/logs/asap7/rawenc/eco
+ECO_SCRIPTS := flow/scripts/sram_gate_eco.tcl flow/scripts/eco_round.tcl
+ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco
+
+$(ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/5_route.sdc $(ECO_NETLIST) $(ECO_SCRIPTS) $(TOP_SDC)
+	mkdir -p $(@D) $(ECO_LOGS)
+	cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	SLOW_LIB_FILES='$(TOP_TIMING_LIBS)' FAST_LIB_FILES='$(TOP_FAST_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	ODB_IN=$(TOP_RESULTS)/6_final.odb ODB_OUT=$@.tmp LEVEL_SDC=$(TOP_SDC) NETLIST=$(ECO_NETLIST) REPORT_DIR=$(ECO_LOGS) \
+	  $(PNR_RUN) flow/scripts/sram_gate_eco.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 || (tail -30 $(ECO_LOGS)/6_0_eco.log; exit 1)
+	grep -h '^ECO' $(ECO_LOGS)/6_0_eco.log
+	mv $@.tmp $@
+
+$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v &: $(ECO_RESULTS)/6_1_fill.odb flow/scripts/upper_layer_rc.tcl
+	$(ECO_ORFS) do-6_final.sdc do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def $(LANE_RESULTS)/6_final.gds
+	$(ECO_ORFS) do-gds
+
+$(ECO_RESULTS)/6_final_ss.rpt: $(ECO_RESULTS)/6_final.odb flow/scripts/report_timing.tcl
+	$(call stage_timing,$<,$(TOP_SDC),$(TOP_TIMING_LIBS),$(TOP_LOOPS),$@,extracted,max)
+
+$(ECO_RESULTS)/6_final_ff.rpt: $(ECO_RESULTS)/6_final.odb flow/scripts/report_timing.tcl
+	$(call stage_timing,$<,$(TOP_SDC),$(TOP_FAST_LIBS),$(TOP_LOOPS),$@,extracted,min)
