@@ -1,0 +1,41 @@
+include = ["signoff/rawenc_eco.limits.toml", "signoff/rawenc.feeds.toml", "signoff/rawenc.common.toml"]
+design = "build/eco/design.json"
+patience = 4
+
+# Release 1.1: release 1.0's routed top with a clock gate before each SRAM,
+# and the patched RTL's synthesis, against which equivalence runs
+[files]
+synth = "build/synth/top_eco/rawenc.v"
+def = "build/flow/top/results/asap7/rawenc/eco/6_final.def"
+gds = "build/flow/top/results/asap7/rawenc/eco/6_final.gds"
+
+# The ECO may add and resize cells but moves no cell of release 1.0.
+[frozen]
+start = "build/flow/top/results/asap7/rawenc/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["*u_sram.u_gate.u_cell", "*u_sram.u_macro_clock_buffer", "eco_*"]
+reason = "the ten SRAM clock gates are the change itself; each replaces the clock buffer that drove its SRAM alone, where there was one, and the eco_ cells are the repair buffers of the ECO's rounds"
+
+# Our overwrite models, which also fail a run on a macro clock edge without
+# an access, or an access without an edge, once the core has been reset
+[[macro]]
+name = "fakeram_256x128"
+model = ["eco/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["eco/models/fakeram7_128x64.v"]
+
+# targets of the ECO: power on the sign-off workload, and the bench figures
+# of release 1.0
+[[goal]]
+figure = "power_mw"
+max = 139
+
+[[goal]]
+figure = "bench_slice_cycles"
+max = 297
+
+[[goal]]
+figure = "bench_header_latency_cycles"
+max = 408
