@@ -371,3 +371,85 @@ These items are open:
   where the flow takes the nearest at each. The read-back check found no
   difference above 0.1 ps.
 * The top has no TT Liberty. TT figures come from the sign-off run.
+* Crosstalk was not analysed at either level. The subsection below gives
+  the nets most exposed and the analysis that the SoC should run.
+
+Crosstalk
+~~~~~~~~~
+
+Sign-off times both levels without coupling between nets, so no figure in
+these notes includes crosstalk. At the top the layout tool's own cures
+against switching neighbours are also off from detailed placement on.
+Before that, in the placement repair of release 1.0, they flagged 125 nets
+into or over the tiles and SRAMs. Left on, they had buffered 7,606 nets
+that run into or over the tiles, and the resets (run top-route-4). The
+hand-off SPEF files keep the coupling capacitance, 894,944 coupling
+capacitors in ``rawenc.spef`` and 191,000 in ``rawenc_lane.spef``.
+
+The SoC's sign-off should therefore include a signal-integrity analysis
+of the block, flat with its eight tiles, on both SPEF files with their
+coupling capacitance and with the aggressors' switching windows:
+
+* setup with crosstalk delay at SS (0.63 V, 100 C) and hold with crosstalk
+  delay at FF (0.77 V, 0 C), in the functional mode and in scan shift,
+* a glitch check at FF on the clocks, on ``rst_n`` and ``ring_rst_n`` and
+  on the inputs of the synchronizers between ``clk`` and ``ring_clk``,
+* the port nets together with the SoC's own wires beside the pins, since
+  the block cannot see those.
+
+The nets of the table below deserve the closest look, and so do the
+band's nets into the tiles, which went without the cures after
+placement. The top meets hold by only +5.3 ps at FF, and we cannot say
+how much of that coupling would take.
+
+To rank the nets we measured parallel runs on M7 in the routed top of
+release 1.0, the ``6_final.def`` that ``make top`` writes into
+``build/flow/top/results/asap7/rawenc/base/``, with
+``scripts/parallel_runs.py``. For a pair of signal nets the parallel
+length is the summed length over which their wires lie on neighbouring
+M7 tracks, 0.064 um apart. M7 runs north to south in this kit. No signal
+of the top uses M7 over a tile, and in the band M7 makes only short hops,
+so the longest runs lie in the centre channel, where the scan ports climb
+from the south edge to the band, and in the west region beside the
+staging SRAMs. No clock net has a neighbour on M7.
+
+==================================  =========================================  =====  =========
+Net pair                            Role                                       Layer  Parallel,
+                                                                                      um
+==================================  =========================================  =====  =========
+``scan_in[12]``, ``scan_in[25]``    scan inputs of lane 3's chain 0 and lane   M7     93.0
+                                    6's chain 1, centre channel
+``scan_out[18]``, ``scan_out[19]``  scan outputs of lane 4's chains 2 and 3,   M7     87.9
+                                    centre channel
+``scan_out[24]``, ``scan_out[27]``  scan outputs of lane 6's chains 0 and 3,   M7     62.1
+                                    centre channel
+``_11871_``, ``_11888_``            read data bits 81 and 98 of ``stage[1]``   M7     54.5
+``_11976_``, ``_11992_``            read data bits 58 and 74 of ``stage[0]``   M7     53.8
+``net3870``, ``net3871``            address bits 2 and 3 of ``stage[0]``       M7     53.8
+``net3392``, ``net3444``            write data bits 7 and 50 of both staging   M7     44.5
+                                    SRAMs
+``scan_in[3]``, ``scan_in[22]``     scan inputs of lane 0's chain 3 and lane   M7     43.5
+                                    5's chain 2, centre channel
+``net3394``, ``net3395``            write data bits 8 and 9 of both staging    M7     41.0
+                                    SRAMs
+``_11975_``, ``_11984_``            read data bits 57 and 66 of ``stage[0]``   M7     40.3
+==================================  =========================================  =====  =========
+
+The net names are those of the routed netlist and SPEF. The staging SRAM
+nets lie in the west region, by ``stage[0]`` (north) and ``stage[1]``
+(south). The longest single run is 87.9 um, on ``scan_out[18]`` and
+``scan_out[19]``. The scan nets switch in scan shift, and a ``scan_out``
+net also in the functional mode, because it carries the output of its
+chain's last flop. The staging SRAM nets carry the input stream in the
+functional mode. In the band the longest M7 pair is bits 55 and 56 of
+``scale_candidates``, the scale broadcast to all eight lanes (33.3 um),
+and then bits 78 and 79 of ``row_data`` to lanes 3 and 7 (27.1 um). The
+lower layers carry longer runs along the band, which the analysis above
+covers as well. With ``--layer M6`` the script finds 79.1 um between read
+data bits 57 and 58 of lane 7's code SRAM, and with ``--layer M5`` 93.9 um
+between ``scan_in[16]`` and ``scan_in[19]`` in the centre channel.
+
+These lengths only rank the nets. They are not a coupling analysis, and
+no slack figure rests on them. The script stops with a failure on a DEF
+that has no signal wire on the layer, as it did on a copy of this DEF
+with its M7 wires removed.

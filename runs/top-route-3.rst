@@ -45,19 +45,12 @@ and 17 of 20, with the same six survivors as top-route-2.
 ====  ==========================================  ==========================================
 No.   Mutation (from the sign-off report)         Finding
 ====  ==========================================  ==========================================
-3     ``distributor.v:98``, ``green_column ==     Equivalent, proved. A row's green
-      3'd7`` stuck at 1 (the whole condition      transfers always come as columns 0 to 7
-      becomes ``green_valid``)                    in eight cycles, and green wins the bus
-                                                  in those cycles, so the chroma sequence
-                                                  restarts unseen. The distributor's own
-                                                  RTL check catches it, but the command
-                                                  strips RTL checks.
-5     ``code_buffer.v:135``, lane 5's slot-0      Equivalent, proved with one assumption
-      written count resets to 4                   (no header in the first three cycles
-                                                  after reset, which the rate controller
-                                                  gives). The count is rewritten by the
-                                                  lane's first word long before the
-                                                  merger reads it.
+3     ``distributor.v:98``, ``green_column ==     Equivalent by argument (below). No
+      3'd7`` stuck at 1 (the whole condition      proof of it is committed.
+      becomes ``green_valid``)
+5     ``code_buffer.v:135``, lane 5's slot-0      Equivalent by argument (below), with
+      written count resets to 4                   one assumption that the rate controller
+                                                  meets. No proof of it is committed.
 8     ``lane_transpose.v:41``, lane 2's green     Equivalent by argument. Row 7 also
       row 7 reloads on every green write          reloads on writes of rows 0 to 6, which
                                                   the ``row_room`` rule keeps outside the
@@ -69,11 +62,66 @@ No.   Mutation (from the sign-off report)         Finding
 104   ``lane_coefstore.v:28``, lane 1's           Equivalent by argument. No slot is read
       coefficient entry 11 keeps its value        before the column pass has rewritten
       through reset                               it, since reset clears ``slots_ready``.
-109   ``recon.v:53``, ``read_buffer`` loads 1     Control side proved, data side by
-      during reset                                argument. Every read loads
-                                                  ``read_buffer`` on the same edge, so
-                                                  the old value is never used.
+109   ``recon.v:53``, ``read_buffer`` loads 1     Equivalent by argument (below), on the
+      during reset                                control and the data side. No proof of
+                                                  it is committed.
 ====  ==========================================  ==========================================
+
+Mutant 3 restarts the chroma sequence on every green transfer, where the
+RTL restarts it only at green column 7. The chroma registers
+(``chroma_active``, ``chroma_index``, ``chroma_odd``, ``chroma_last``)
+reach the outputs only through the bus head (``bus_valid``, ``bus_plane``,
+``bus_data``) and through ``guard``, which holds back ``room_ok``. A row's
+green transfers always come as columns 0 to 7 in eight consecutive
+cycles, because the reconstruction reads words 1 to 8 on consecutive edges
+and its pipeline never stalls. The 12-cycle row period then leaves exactly
+the four cycles of the chroma sequence before the next row's column 0, so
+in the RTL the sequence is idle whenever green is valid. During the green
+cycles the mutant's ``chroma_active`` is set, but green wins the bus head,
+and ``chroma_index`` stays 0, so ``chroma_end`` stays low and ``guard``
+counts as in the RTL. At column 7 both load the same values and agree from
+then on. A reset that cuts a row short clears ``chroma_active`` in both,
+and the mutant may then hold another ``chroma_index`` or ``chroma_odd``
+until the next column 7. Those reach only ``bus_plane`` and ``bus_data``
+in cycles without ``bus_valid``, and a lane loads its row inputs only with
+``row_valid``. The distributor's own RTL check
+(``green_row_met_the_chroma_sequence``) fires on the mutant, but the
+command strips RTL checks.
+
+Mutant 5 resets lane 5's slot-0 written count (``slot_written[5:0]``) to
+4 instead of 0. The count goes only to the merger, which registers it and
+uses it only in ``data_ready`` while it sends lane 5's words from slot 0.
+The first word that lane 5 stores after a reset goes to slot 0
+(``store_slot`` resets to 0) and rewrites the count. It is stored in the
+cycle after it enters the queue, since the merger cannot be reading lane 5
+yet. Before the merger reaches lane 5 in slot 0 it needs ``slot_done`` of
+slot 0 from all eight lanes, which comes no earlier than that first word,
+and it then sends both header words and at least one word from each of
+lanes 0 to 4. By then it has long seen the rewritten count. The argument
+assumes that no header is valid in the first three cycles after a reset,
+because the merger's copies of ``slot_done`` and ``slot_written`` are not
+reset and follow the reset values a cycle late. The rate controller meets
+this, since the same reset clears ``header_valid`` and it is set again
+only after all eight lanes have reported a slice and their counts have
+passed its pipeline.
+
+Mutant 109 loads ``read_buffer`` with 1 during a reset, where the RTL
+keeps its value. On the control side, ``read_buffer`` selects the staging
+SRAM whose ``ce_in`` a read raises. The same reset clears ``read_enable``,
+which is set again only on the step out of IDLE that also loads
+``read_buffer`` from ``read_select``, and FILL, HOLD and RUN are reached
+only through that step. Whenever ``read_enable`` is 1, both designs
+therefore hold the same ``read_buffer``, and the SRAMs see the same
+enables, addresses and data. On the data side, ``read_buffer`` passes to
+``macro_buffer``, which selects the read data into ``data_pixels``. The two
+can differ only between the reset and the first read, while
+``data_valid`` is 0. With ``test_mode`` at 0 the line buffer is clocked
+only on ``data_valid``. The gradient and site registers take
+``data_pixels`` in every cycle, but each value reaches ``site_green``,
+``site_pixels`` and ``green_pixels`` together with its own
+``green_valid``, which is 0 unless the word came with ``data_valid``. The
+distributor takes those outputs only with ``green_valid``, so a word
+selected from the wrong buffer is never used.
 
 The findings come from scratch work that is not part of the project. Each
 mutation was copied from the command's own mutated netlist into a copy of
@@ -81,12 +129,13 @@ the RTL, and all twelve testbench runs passed on every one. A random
 comparison against the clean RTL then hashed every output each cycle over
 eight seeds of 800,000 cycles, with 480 core resets, 179 ring resets, 735
 configuration changes and 407 framing errors in mid-traffic, and found no
-difference for any of the six. The proofs were model checks of the
-original against the mutant on the units named, each first seen to fail
-on a planted difference. Proofs of 92, 104 and the data side of 109 did
-not finish in 40 to 50 minutes, so those three rest on the argument and
-the random runs. No better test was written, since none was found that
-any input can fail.
+difference for any of the six. That work also ran model checks of the
+original against the mutant on the units named, and those of 92, 104 and
+the data side of 109 did not finish in 40 to 50 minutes. None of these
+checks is in the project, so no proof of any of the six is committed.
+Each finding rests on its argument from the RTL and on the random runs,
+and all six stay survivors. No better test was written, since none was
+found that any input can fail.
 
 Excerpts of the flow's final reports (``make excerpts``)::
 
