@@ -25,6 +25,7 @@ ECO_RTL_DIR := build/eco/rtl
 ECO_TOP_RTL := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(TOP_RTL))
 ECO_DESIGN := build/eco/design.json
 ECO_NETLIST := build/synth/top_eco/rawenc.v
+ECO_RESULTS := build/flow/top/results/asap7/rawenc/eco
 
 include tools/flow.mk
 
@@ -140,15 +141,18 @@ $(ECO_DESIGN): design.json $(ECO_RTL_DIR)/.patched
 
 eco-rtl: $(ECO_DESIGN)
 
-# Both levels from a clean checkout to GDS, sign-off at each, lane first,
-# and the project's own checks. Every step runs, and the target fails if
-# any of them failed. SIGNOFF_FLAGS=--release runs the release bars.
+# Both levels from a clean checkout to GDS, then release 1.1's ECO on the
+# top, sign-off of each, lane first, and the project's own checks. Every
+# step runs, and the target fails if any of them failed.
+# SIGNOFF_FLAGS=--release runs the release bars.
 SIGNOFF_FLAGS ?=
-signoff: lane top
+signoff: lane top eco eco-rtl
 	status=0; \
 	signoff run signoff/rawenc_lane.toml $(SIGNOFF_FLAGS) -j 8 --out build/signoff/rawenc_lane || status=1; \
 	signoff run signoff/rawenc.toml $(SIGNOFF_FLAGS) -j 8 --out build/signoff/rawenc || status=1; \
+	signoff run signoff/rawenc_eco.toml $(SIGNOFF_FLAGS) -j 8 --out build/signoff/rawenc_eco || status=1; \
 	$(MAKE) --no-print-directory round-trip reset-xcheck flat-timing vt-share scan-shift-lane scan-shift-top || status=1; \
+	$(MAKE) --no-print-directory reset-xcheck-eco flat-timing-eco vt-share-eco scan-shift-eco || status=1; \
 	exit $$status
 
 # own checks on the final netlists
@@ -166,6 +170,21 @@ scan-shift-lane: $(LANE_RESULTS)/6_final.v
 
 scan-shift-top: $(TOP_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.v
 	$(scan_shift) top $^
+
+# the same checks on release 1.1: its netlist, and its patched RTL with the
+# checking SRAM models
+.PHONY: reset-xcheck-eco flat-timing-eco vt-share-eco scan-shift-eco
+reset-xcheck-eco: $(ECO_RTL_DIR)/.patched
+	RTL='$(ECO_RTL_DIR)/*.v' MODELS='tb/models/ICGx1_ASAP7_75t_L.v eco/models/*.v' OUT=build/probe/reset_xcheck_eco \
+	  SIM4='$(SIM4)' scripts/reset_xcheck.sh
+
+flat-timing-eco: build/flat/eco/flat_ss.rpt build/flat/eco/flat_ff.rpt
+
+vt-share-eco: $(ECO_RESULTS)/6_final.v
+	tclsh scripts/vt_share.tcl $<
+
+scan-shift-eco: $(ECO_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.v
+	OUT=build/scan/eco $(scan_shift) top $^
 
 # a copy of the placed lane with one scan input tied low, which must fail
 scan-shift-bad: $(LANE_DEF)
@@ -256,13 +275,22 @@ early-lane: $(LANE_DEF)
 early-top: $(TOP_DEF) $(LANE_VIEWS)
 	signoff run signoff/rawenc.toml --early $(TOP_DEF) -j 6
 
+# Release 1.1 is an ECO on the routed top, which CI does not build, so its
+# early run takes the patched RTL's synthesis.
+.PHONY: early-eco
+early-eco: $(ECO_NETLIST) $(ECO_DESIGN) $(LANE_VIEWS)
+	signoff run signoff/rawenc_eco.toml --early $(ECO_NETLIST) -j 6
+
 # sign-off groups on the sources, coverage at 90% of lines and branches
-.PHONY: ci-groups-lane ci-groups-top model-selftest
+.PHONY: ci-groups-lane ci-groups-top ci-groups-eco model-selftest
 ci-groups-lane:
 	signoff run signoff/rawenc_lane.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_lane
 
 ci-groups-top:
 	signoff run signoff/rawenc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_top
+
+ci-groups-eco: $(ECO_DESIGN)
+	signoff run signoff/rawenc_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_eco
 
 model-selftest:
 	python3 model/rawenc_model.py --selftest
@@ -273,7 +301,8 @@ model-selftest:
 # set the pace. Each step keeps its own thread count, output is printed a
 # step at a time, and every step runs even after one has failed.
 CI_JOBS := 6
-CI_STEPS := ci-groups-top ci-flow ci-top-flow ci-groups-lane model-selftest round-trip reset-xcheck check-floorplan-bad
+CI_STEPS := ci-groups-top ci-groups-eco ci-flow ci-top-flow early-eco ci-groups-lane model-selftest round-trip reset-xcheck \
+	eco-check-bad check-floorplan-bad
 
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target --keep-going $(CI_STEPS)

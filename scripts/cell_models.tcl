@@ -40,8 +40,10 @@ proc model {cell block} {
     set next [string first "\n    pin (" $block $start]
     set text [string range $block $start [expr {$next < 0 ? "end" : $next}]]
     if {![regexp {direction : (\w+);} $text -> direction]} { fail "$cell/$pin has no direction" }
+    if {$direction eq "internal"} continue
     lappend ports $pin
     lappend body "  $direction $pin;"
+    if {$direction eq "output" && [regexp {clock_gate_out_pin : true;} $text]} continue
     if {$direction eq "output"} {
       if {![regexp {\n      function : "([^"]*)";} $text -> function]} { fail "$cell/$pin has no function" }
       lappend outputs "  assign $pin = [expression $function $cell];"
@@ -56,6 +58,13 @@ proc model {cell block} {
     if {[regexp {clear|preset} $group]} { fail "$cell: flops with a clear or preset are not modelled" }
     lappend body "  reg $state;" "  wire $inverse = ~$state;"
     lappend body "  always @(posedge $clock) $state <= [expression $next $cell];"
+  } elseif {[regexp {clock_gating_integrated_cell : latch_posedge_precontrol;} $block]} {
+    # integrated clock gate: the enable latch is open while the clock is low
+    foreach pin {CLK ENA SE GCLK} {
+      if {$pin ni $ports} { fail "$cell: the clock gate has no pin $pin" }
+    }
+    lappend body "  reg open;" "  always @(CLK or ENA or SE) if (!CLK) open = ENA | SE;"
+    lappend outputs "  assign GCLK = CLK & open;"
   } elseif {[regexp {\n    (latch|statetable|clock_gating_integrated_cell)\M} $block -> kind]} {
     fail "$cell: $kind is not modelled, give it a model of its own"
   }

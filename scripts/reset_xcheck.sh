@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Four-state reset check: no control output unknown once the resets have acted.
-# Usage: scripts/reset_xcheck.sh [+check_from=N] [+skip_ring_reset]
+# Usage: [RTL=FILES MODELS=FILES OUT=DIR] scripts/reset_xcheck.sh [+check_from=N] [+skip_ring_reset]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -9,9 +9,11 @@ if [ -z "${SIM4:-}" ]; then
     exit 2
 fi
 
-out=build/probe/reset_xcheck
+# RTL and MODELS name another design's sources, such as release 1.1's
+# patched copy and its checking SRAM models.
+out=${OUT:-build/probe/reset_xcheck}
 mkdir -p "$out"
-ls rtl/*.v tb/models/*.v > "$out/files.f"
+ls ${RTL:-rtl/*.v} ${MODELS:-tb/models/*.v} > "$out/files.f"
 echo tests/reset/reset_xcheck_tb.sv >> "$out/files.f"
 
 log="$out/run.log"
