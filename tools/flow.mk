@@ -321,14 +321,16 @@ round-trip:
 reset-xcheck:
 	SIM4='$(SIM4)' scripts/reset_xcheck.sh
 
-# flat timing across the hierarchy: $(call flat_timing,LIBS,CHECK,REPORT)
-FLAT_INPUTS := $(TOP_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
+# flat timing across the hierarchy, of release 1.0's top or of another
+# top's results: $(call flat_timing,LIBS,CHECK,REPORT[,TOP_RESULTS])
+flat_inputs = $(1)/6_final.v $(LANE_RESULTS)/6_final.v $(1)/6_final.spef \
 	$(LANE_RESULTS)/6_final.spef $(TOP_SDC) scripts/flat_timing.tcl
+FLAT_INPUTS := $(call flat_inputs,$(TOP_RESULTS))
 define flat_timing
 	mkdir -p $(dir $(3))
 	LIB_FILES='$(1)' CHECK=$(2) REPORT=$(3) SDC=$(TOP_SDC) \
-	TOP_NETLIST=$(TOP_RESULTS)/6_final.v LANE_NETLIST=$(LANE_RESULTS)/6_final.v \
-	TOP_SPEF=$(TOP_RESULTS)/6_final.spef LANE_SPEF=$(LANE_RESULTS)/6_final.spef \
+	TOP_NETLIST=$(or $(4),$(TOP_RESULTS))/6_final.v LANE_NETLIST=$(LANE_RESULTS)/6_final.v \
+	TOP_SPEF=$(or $(4),$(TOP_RESULTS))/6_final.spef LANE_SPEF=$(LANE_RESULTS)/6_final.spef \
 	  $(PNR) -exit -threads 4 scripts/flat_timing.tcl > $(3:.rpt=.log) 2>&1 || (tail -20 $(3:.rpt=.log); exit 1)
 	grep -h '^FIGURE' $(3:.rpt=.log)
 endef
@@ -338,6 +340,12 @@ build/flat/flat_ss.rpt: $(FLAT_INPUTS)
 
 build/flat/flat_ff.rpt: $(FLAT_INPUTS)
 	$(call flat_timing,$(FAST_LIBS) $(SRAM_LIBS),min,$@)
+
+build/flat/eco/flat_ss.rpt: $(call flat_inputs,$(ECO_RESULTS))
+	$(call flat_timing,$(SLOW_LIBS) $(SRAM_LIBS),max,$@,$(ECO_RESULTS))
+
+build/flat/eco/flat_ff.rpt: $(call flat_inputs,$(ECO_RESULTS))
+	$(call flat_timing,$(FAST_LIBS) $(SRAM_LIBS),min,$@,$(ECO_RESULTS))
 
 .PHONY: flat-timing-placed
 flat-timing-placed: $(TOP_DEF) $(LANE_DEF)
@@ -352,9 +360,8 @@ flat-timing-placed: $(TOP_DEF) $(LANE_DEF)
 $(ECO_NETLIST): $(ECO_TOP_RTL) $(TOP_SDC) tools/synth.tcl $(LANE_ABSTRACT)/rawenc_lane_ss.lib
 	$(call synthesize,rawenc,$(TOP_SDC),$(ECO_TOP_RTL),$(@D),rawenc_lane,$(SRAM_LIBS) $(LANE_ABSTRACT)/rawenc_lane_ss.lib)
 
-ECO_RESULTS := build/flow/top/results/asap7/rawenc/eco
 ECO_LOGS := build/flow/top/logs/asap7/rawenc/eco
-ECO_SCRIPTS := flow/scripts/sram_gate_eco.tcl flow/scripts/eco_round.tcl
+ECO_SCRIPTS := flow/scripts/sram_gate_eco.tcl tools/eco_repair.tcl
 ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco
 
 $(ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/5_route.sdc $(ECO_NETLIST) $(ECO_SCRIPTS) $(TOP_SDC)
@@ -362,9 +369,10 @@ $(ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/5_route.s
 	cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	SLOW_LIB_FILES='$(TOP_TIMING_LIBS)' FAST_LIB_FILES='$(TOP_FAST_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
-	ODB_IN=$(TOP_RESULTS)/6_final.odb ODB_OUT=$@.tmp LEVEL_SDC=$(TOP_SDC) NETLIST=$(ECO_NETLIST) REPORT_DIR=$(ECO_LOGS) \
+	ODB_IN=$(TOP_RESULTS)/6_final.odb ODB_OUT=$@.tmp ECO_REPAIR_TCL=tools/eco_repair.tcl LEVEL_SDC=$(TOP_SDC) NETLIST=$(ECO_NETLIST) REPORT_DIR=$(ECO_LOGS) \
 	  $(PNR_RUN) flow/scripts/sram_gate_eco.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 || (tail -30 $(ECO_LOGS)/6_0_eco.log; exit 1)
-	grep -h '^ECO' $(ECO_LOGS)/6_0_eco.log
+	$(call route_clean,$(ECO_LOGS)/6_0_eco.log)
+	grep -h '^ECO [agr]' $(ECO_LOGS)/6_0_eco.log
 	mv $@.tmp $@
 
 $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v &: $(ECO_RESULTS)/6_1_fill.odb flow/scripts/upper_layer_rc.tcl
