@@ -273,30 +273,44 @@ $(TOP_RESULTS)/6_final_ss.rpt: $(TOP_RESULTS)/6_final.odb flow/scripts/report_ti
 $(TOP_RESULTS)/6_final_ff.rpt: $(TOP_RESULTS)/6_final.odb flow/scripts/report_timing.tcl
 	$(call stage_timing,$<,$(TOP_SDC),$(TOP_FAST_LIBS),$(TOP_LOOPS),$@,extracted,min)
 
-# Hand-off views of the top: GDS, the layout tool's abstract, SS and FF
-# Liberty, netlist and SPEF, each Liberty corner in a session of its own.
+# Hand-off views of the top for each release: GDS, the layout tool's
+# abstract, SS and FF Liberty, netlist and SPEF, each Liberty corner in a
+# session of its own. Release 1.0 (TOP) is the base variant and release
+# 1.1 (ECO) the ECO's, and their rules are made at the end of this file.
 # The Makefile finishes the LEF and writes the constraints. What only feeds
-# those steps stays in the work folder.
+# those steps stays in each release's work folder, and both read the one
+# model SDC.
+RELEASES := TOP ECO
 TOP_VIEWS := build/views/rawenc
 TOP_VIEW_WORK := build/views/work
-TOP_VIEW_INPUTS := $(TOP_RESULTS)/6_final.odb $(TOP_VIEW_WORK)/rawenc_model.sdc flow/scripts/block_views.tcl
-top_view = $(call level_view,$(TOP_RESULTS)/6_final.odb,$(TOP_VIEW_WORK)/rawenc_model.sdc,rawenc_$(1),$(2),$(TOP_VIEWS)_$(1).lib,$(3))
+ECO_VIEWS := build/views/eco/rawenc
+ECO_VIEW_WORK := build/views/eco/work
+VIEW_MODEL_SDC := $(TOP_VIEW_WORK)/rawenc_model.sdc
 
-$(TOP_VIEW_WORK)/rawenc_model.sdc: $(TOP_SDC)
+$(VIEW_MODEL_SDC): $(TOP_SDC)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(TOP_VIEW_WORK)/rawenc_abstract.lef $(TOP_VIEWS)_ss.lib $(TOP_VIEWS).spef &: $(TOP_VIEW_INPUTS)
-	$(call top_view,ss,$(TOP_TIMING_LIBS),LEF_OUT=$(TOP_VIEW_WORK)/rawenc_abstract.lef SPEF_OUT=$(TOP_VIEWS).spef)
+top_view_inputs = $($(1)_RESULTS)/6_final.odb $(VIEW_MODEL_SDC) flow/scripts/block_views.tcl
+top_view = $(call level_view,$($(1)_RESULTS)/6_final.odb,$(VIEW_MODEL_SDC),rawenc_$(2),$(3),$($(1)_VIEWS)_$(2).lib,$(4))
 
-$(TOP_VIEWS)_ff.lib: $(TOP_VIEW_INPUTS)
-	$(call top_view,ff,$(TOP_FAST_LIBS),SPEF_OUT=$(TOP_VIEW_WORK)/rawenc_ff.spef)
+define top_view_rules
+$($(1)_VIEW_WORK)/rawenc_abstract.lef $($(1)_VIEWS)_ss.lib $($(1)_VIEWS).spef &: $(call top_view_inputs,$(1))
+	mkdir -p $($(1)_VIEW_WORK)
+	$$(call top_view,$(1),ss,$$(TOP_TIMING_LIBS),LEF_OUT=$($(1)_VIEW_WORK)/rawenc_abstract.lef SPEF_OUT=$($(1)_VIEWS).spef)
 
-$(TOP_VIEWS).v: $(TOP_RESULTS)/6_final.v
-	cp $< $@
+$($(1)_VIEWS)_ff.lib: $(call top_view_inputs,$(1))
+	mkdir -p $($(1)_VIEW_WORK)
+	$$(call top_view,$(1),ff,$$(TOP_FAST_LIBS),SPEF_OUT=$($(1)_VIEW_WORK)/rawenc_ff.spef)
 
-$(TOP_VIEWS).gds: $(TOP_RESULTS)/6_final.gds
-	cp $< $@
+$($(1)_VIEWS).v: $($(1)_RESULTS)/6_final.v
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$($(1)_VIEWS).gds: $($(1)_RESULTS)/6_final.gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
 
 build/ci/top/checks.log: $(TOP_DEF) $(TOP_SDC) flow/scripts/ci_checks.tcl
 	$(call placed_checks,$(TOP_DEF),$(TOP_SDC),$(CELL_LEFS) $(SRAM_LEFS) $(LANE_ABSTRACT)/rawenc_lane.lef,$(SLOW_LIBS) $(SRAM_LIBS) $(LANE_ABSTRACT)/rawenc_lane_ss.lib,$@)
@@ -386,3 +400,5 @@ $(ECO_RESULTS)/6_final_ss.rpt: $(ECO_RESULTS)/6_final.odb flow/scripts/report_ti
 
 $(ECO_RESULTS)/6_final_ff.rpt: $(ECO_RESULTS)/6_final.odb flow/scripts/report_timing.tcl
 	$(call stage_timing,$<,$(TOP_SDC),$(TOP_FAST_LIBS),$(TOP_LOOPS),$@,extracted,min)
+
+$(foreach release,$(RELEASES),$(eval $(call top_view_rules,$(release))))
