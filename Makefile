@@ -63,14 +63,15 @@ top: gds-top
 eco: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final_ss.rpt $(ECO_RESULTS)/6_final_ff.rpt
 
 # Hand-off views: the lane's for the top, and the top's for integration,
-# read back once they are written.
-TOP_HANDOFF := $(foreach view,.gds .lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc,$(TOP_VIEWS)$(view)) \
-	build/views/rawenc_lane.v build/views/rawenc_lane.spef
-views: $(LANE_VIEWS) $(TOP_HANDOFF) views-check
+# read back once they are written. Each release of the top has its own
+# set, release 1.0 (TOP, the flow's base variant) in build/views and
+# release 1.1 (ECO) in build/views/eco, and its variables carry its prefix.
+TOP_VIEW_CHECK := build/check/views
+ECO_VIEW_CHECK := build/check/views/eco
 
-# The abstract with supply pins on M9 alone and one obstruction through M8
-$(TOP_VIEWS).lef: $(TOP_VIEW_WORK)/rawenc_abstract.lef scripts/abstract_lef.py
-	python3 scripts/abstract_lef.py $< $@
+LANE_HANDOFF := build/views/rawenc_lane.v build/views/rawenc_lane.spef
+handoff = $(foreach view,.gds .lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc,$($(1)_VIEWS)$(view))
+views: $(LANE_VIEWS) $(LANE_HANDOFF) $(foreach release,$(RELEASES),$(call handoff,$(release))) views-check
 
 build/views/rawenc_lane.v: $(LANE_RESULTS)/6_final.v
 	cp $< $@
@@ -79,52 +80,65 @@ build/views/rawenc_lane.v: $(LANE_RESULTS)/6_final.v
 build/views/rawenc_lane.spef: $(LANE_ABSTRACT)/rawenc_lane_ss.lib
 	cp $(LANE_ABSTRACT)/rawenc_lane_ss.spef $@
 
-# Each mode's constraints, read on the routed top with both corners, so
-# that their mean-arrival references are written out as register pins.
-TOP_VIEW_LEFS := $(CELL_LEFS) $(SRAM_LEFS) $(LANE_ABSTRACT)/rawenc_lane.lef
-TOP_VIEW_NETWORK := $(TOP_VIEWS).v $(TOP_VIEWS).spef $(LANE_VIEWS)
+VIEW_LEFS := $(CELL_LEFS) $(SRAM_LEFS) $(LANE_ABSTRACT)/rawenc_lane.lef
+view_network = $($(1)_VIEWS).v $($(1)_VIEWS).spef $(LANE_VIEWS)
 
-$(TOP_VIEWS)_func.sdc $(TOP_VIEWS)_shift.sdc: $(TOP_VIEWS)_%.sdc: constraints/rawenc_%.sdc $(TOP_VIEW_NETWORK) scripts/handoff_sdc.tcl
-	LEF_FILES='$(TOP_VIEW_LEFS)' SLOW_LIB_FILES='$(TOP_TIMING_LIBS)' FAST_LIB_FILES='$(TOP_FAST_LIBS)' \
-	NETLIST=$(TOP_VIEWS).v SPEF=$(TOP_VIEWS).spef SDC=$< OUT=$@ \
-	  openroad -exit -no_splash -threads $(THREADS) scripts/handoff_sdc.tcl > $(@:.sdc=.log) 2>&1 || (tail -20 $(@:.sdc=.log); exit 1)
-	grep -h '^FIGURE' $(@:.sdc=.log)
-
-# Read-back of the views: the timer on the hand-off netlist, Liberty, SPEF
-# and func constraints, setup at SS and hold at FF, then the script that
-# holds them to the flow's final reports, the netlist, the GDS and the pin
-# plan. $(call views_timing,LIBS,CHECK,LOG)
+# Read-back of a release's views: the timer on the hand-off netlist,
+# Liberty, SPEF and func constraints, setup at SS and hold at FF.
+# $(call views_timing,RELEASE,LIBS,CHECK,LOG)
 define views_timing
-	mkdir -p $(dir $(3))
-	LEF_FILES='$(TOP_VIEW_LEFS)' LIB_FILES='$(1)' CHECK=$(2) NETLIST=$(TOP_VIEWS).v SPEF=$(TOP_VIEWS).spef SDC=$(TOP_VIEWS)_func.sdc \
-	  openroad -exit -no_splash -threads $(THREADS) scripts/views_timing.tcl > $(3).tmp 2>&1 || (tail -20 $(3).tmp; exit 1)
-	mv $(3).tmp $(3)
+	mkdir -p $(dir $(4))
+	LEF_FILES='$(VIEW_LEFS)' LIB_FILES='$(2)' CHECK=$(3) NETLIST=$($(1)_VIEWS).v SPEF=$($(1)_VIEWS).spef SDC=$($(1)_VIEWS)_func.sdc \
+	  openroad -exit -no_splash -threads $(THREADS) scripts/views_timing.tcl > $(4).tmp 2>&1 || (tail -20 $(4).tmp; exit 1)
+	mv $(4).tmp $(4)
 endef
 
-VIEWS_CHECK := build/check/views
-$(VIEWS_CHECK)/timing_ss.log: $(TOP_VIEWS)_func.sdc $(TOP_VIEW_NETWORK) scripts/views_timing.tcl
-	$(call views_timing,$(TOP_TIMING_LIBS),max,$@)
+# The abstract with supply pins on M9 alone and one obstruction through
+# M8, and each mode's constraints, read on the routed top with both
+# corners, so that their mean-arrival references are written out as
+# register pins.
+define handoff_rules
+$($(1)_VIEWS).lef: $($(1)_VIEW_WORK)/rawenc_abstract.lef scripts/abstract_lef.py
+	python3 scripts/abstract_lef.py $$< $$@
 
-$(VIEWS_CHECK)/timing_ff.log: $(TOP_VIEWS)_func.sdc $(TOP_VIEW_NETWORK) scripts/views_timing.tcl
-	$(call views_timing,$(TOP_FAST_LIBS),min,$@)
+$($(1)_VIEWS)_func.sdc $($(1)_VIEWS)_shift.sdc: $($(1)_VIEWS)_%.sdc: constraints/rawenc_%.sdc $(call view_network,$(1)) scripts/handoff_sdc.tcl
+	LEF_FILES='$$(VIEW_LEFS)' SLOW_LIB_FILES='$$(TOP_TIMING_LIBS)' FAST_LIB_FILES='$$(TOP_FAST_LIBS)' \
+	NETLIST=$($(1)_VIEWS).v SPEF=$($(1)_VIEWS).spef SDC=$$< OUT=$$@ \
+	  openroad -exit -no_splash -threads $$(THREADS) scripts/handoff_sdc.tcl > $$(@:.sdc=.log) 2>&1 || (tail -20 $$(@:.sdc=.log); exit 1)
+	grep -h '^FIGURE' $$(@:.sdc=.log)
 
-VIEWS_CHECK_INPUTS := $(LANE_VIEWS) $(TOP_HANDOFF) $(VIEWS_CHECK)/timing_ss.log $(VIEWS_CHECK)/timing_ff.log \
-	$(TOP_RESULTS)/6_final_ss.rpt $(TOP_RESULTS)/6_final_ff.rpt scripts/views_check.py
-views_check = python3 scripts/views_check.py --views build/views \
-	--flow-ss $(TOP_RESULTS)/6_final_ss.rpt --flow-ff $(TOP_RESULTS)/6_final_ff.rpt \
-	--timing-ss $(VIEWS_CHECK)/timing_ss.log --timing-ff $(VIEWS_CHECK)/timing_ff.log \
+$($(1)_VIEW_CHECK)/timing_ss.log: $($(1)_VIEWS)_func.sdc $(call view_network,$(1)) scripts/views_timing.tcl
+	$$(call views_timing,$(1),$$(TOP_TIMING_LIBS),max,$$@)
+
+$($(1)_VIEW_CHECK)/timing_ff.log: $($(1)_VIEWS)_func.sdc $(call view_network,$(1)) scripts/views_timing.tcl
+	$$(call views_timing,$(1),$$(TOP_FAST_LIBS),min,$$@)
+endef
+
+$(foreach release,$(RELEASES),$(eval $(call handoff_rules,$(release))))
+
+# The check script holds a release's views to its flow's final reports,
+# the netlist, the GDS and the pin plan. The lane's views are shared.
+view_check_inputs = $(LANE_VIEWS) $(LANE_HANDOFF) $(call handoff,$(1)) \
+	$($(1)_VIEW_CHECK)/timing_ss.log $($(1)_VIEW_CHECK)/timing_ff.log \
+	$($(1)_RESULTS)/6_final_ss.rpt $($(1)_RESULTS)/6_final_ff.rpt scripts/views_check.py
+views_check = python3 scripts/views_check.py --views $(patsubst %/rawenc,%,$($(1)_VIEWS)) --lane-views $(LANE_ABSTRACT) \
+	--flow-ss $($(1)_RESULTS)/6_final_ss.rpt --flow-ff $($(1)_RESULTS)/6_final_ff.rpt \
+	--timing-ss $($(1)_VIEW_CHECK)/timing_ss.log --timing-ff $($(1)_VIEW_CHECK)/timing_ff.log \
 	--config flow/top/config.mk --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-views-check: $(VIEWS_CHECK_INPUTS)
-	$(views_check)
+# Every release is checked even after one has failed.
+views-check: $(foreach release,$(RELEASES),$(call view_check_inputs,$(release)))
+	status=0; \
+	$(foreach release,$(RELEASES),$(call views_check,$(release)) || status=1;) \
+	exit $$status
 
-# A copy of the top's LEF with in_valid moved to the north edge, which the
-# check must refuse for that pin.
-views-check-bad: $(VIEWS_CHECK_INPUTS) scripts/break_lef_pin.py
-	python3 scripts/break_lef_pin.py $(TOP_VIEWS).lef $(VIEWS_CHECK)/rawenc_bad.lef
-	$(views_check) --lef $(VIEWS_CHECK)/rawenc_bad.lef > $(VIEWS_CHECK)/bad.log; status=$$?; \
-	  cat $(VIEWS_CHECK)/bad.log; \
-	  test $$status -ne 0 && grep -q '^FAIL: pins: 1 off their planned edge or layer, in_valid ' $(VIEWS_CHECK)/bad.log
+# A copy of release 1.0's LEF with in_valid moved to the north edge, which
+# the check must refuse for that pin.
+views-check-bad: $(call view_check_inputs,TOP) scripts/break_lef_pin.py
+	python3 scripts/break_lef_pin.py $(TOP_VIEWS).lef $(TOP_VIEW_CHECK)/rawenc_bad.lef
+	$(call views_check,TOP) --lef $(TOP_VIEW_CHECK)/rawenc_bad.lef > $(TOP_VIEW_CHECK)/bad.log; status=$$?; \
+	  cat $(TOP_VIEW_CHECK)/bad.log; \
+	  test $$status -ne 0 && grep -q '^FAIL: pins: 1 off their planned edge or layer, in_valid ' $(TOP_VIEW_CHECK)/bad.log
 
 # The patched RTL, rebuilt whenever rtl/ or the patch changes
 $(ECO_RTL_DIR)/.patched: $(wildcard rtl/*.v) $(ECO_PATCH)

@@ -328,6 +328,7 @@ def slack_from_report(path, check):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", default="build/views")
+    parser.add_argument("--lane-views", help="folder of the lane's views, default VIEWS")
     parser.add_argument("--lef", help="the top's LEF, default VIEWS/rawenc.lef")
     parser.add_argument("--flow-ss", required=True)
     parser.add_argument("--flow-ff", required=True)
@@ -336,18 +337,21 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--layer-map", required=True)
     args = parser.parse_args()
-    views = args.views
+    views = os.path.normpath(args.views)
+    lane_views = os.path.normpath(args.lane_views or views)
 
     # every hand-off file
-    names = ["rawenc.gds", "rawenc.lef", "rawenc_ss.lib", "rawenc_ff.lib", "rawenc.v", "rawenc.spef",
-             "rawenc_func.sdc", "rawenc_shift.sdc", "rawenc_lane.v", "rawenc_lane.spef", "rawenc_lane.lef",
-             "rawenc_lane_ss.lib", "rawenc_lane_tt.lib", "rawenc_lane_ff.lib"]
-    texts = {name: read(os.path.join(views, name)) for name in names if name not in ("rawenc.gds", "rawenc.lef")}
-    texts["rawenc.lef"] = read(args.lef or os.path.join(views, "rawenc.lef"))
-    if any(text is None for text in texts.values()) or not os.path.isfile(os.path.join(views, "rawenc.gds")):
+    paths = {name: os.path.join(views, name) for name in ("rawenc.gds", "rawenc.lef", "rawenc_ss.lib", "rawenc_ff.lib",
+                                                         "rawenc.v", "rawenc.spef", "rawenc_func.sdc", "rawenc_shift.sdc")}
+    paths.update({name: os.path.join(lane_views, name) for name in ("rawenc_lane.v", "rawenc_lane.spef", "rawenc_lane.lef",
+                                                                   "rawenc_lane_ss.lib", "rawenc_lane_tt.lib", "rawenc_lane_ff.lib")})
+    if args.lef:
+        paths["rawenc.lef"] = args.lef
+    texts = {name: read(path) for name, path in paths.items() if name != "rawenc.gds"}
+    if any(text is None for text in texts.values()) or not os.path.isfile(paths["rawenc.gds"]):
         fail("hand-off files are missing")
         return 1
-    ok(f"files: {len(names)} hand-off views in {views}")
+    ok(f"files: {len(paths)} hand-off views in {views}" + (f", the lane's in {lane_views}" if lane_views != views else ""))
 
     ports = netlist_ports(texts["rawenc.v"], "rawenc")
     lane_ports = netlist_ports(texts["rawenc_lane.v"], "rawenc_lane")
@@ -387,7 +391,7 @@ def main():
     if len(layer_map) < 9:
         fail(f"no label layers for M1 to M9 in {args.layer_map}")
         return 1
-    contents = gds_contents(os.path.join(views, "rawenc.gds"), layer_map, "rawenc_lane")
+    contents = gds_contents(paths["rawenc.gds"], layer_map, "rawenc_lane")
     if contents is None:
         return 1
     top_name, labels, top_masters, tile_masters = contents
