@@ -33,7 +33,7 @@ include tools/flow.mk
 .PHONY: synth-top floorplan-top place-top legalize-top
 .PHONY: cts-lane route-lane gds-lane lane cts-top route-top gds-top top views signoff pictures excerpts
 .PHONY: check-floorplan-lane check-floorplan-top check-floorplan-bad ci-flow ci-top-flow ci
-.PHONY: views-check views-check-bad eco-rtl
+.PHONY: views-check views-check-bad eco-rtl eco-check-bad
 
 synth-lane: $(LANE_NETLIST)
 floorplan-lane: $(LANE_RESULTS)/2_floorplan.odb
@@ -154,6 +154,36 @@ $(ECO_DESIGN): design.json $(ECO_RTL_DIR)/.patched
 	sed -e 's#"rtl/#"$(ECO_RTL_DIR)/#' -e 's#"tb/models/fakeram#"eco/models/fakeram#' $< > $@
 
 eco-rtl: $(ECO_DESIGN)
+
+# Two copies of the patched RTL with a broken SRAM clock gate, which the
+# SRAM models must refuse: the gate enable tied high, and the enable one
+# register late. Each copy runs the shortest bench test with SRAM traffic,
+# which must stop on the models' message for the rule that the copy breaks.
+ECO_BENCH_FILES := eco/models/fakeram_256x128.v eco/models/fakeram7_128x64.v \
+	tb/models/ICGx1_ASAP7_75t_L.v tb/rawenc_tb.sv
+
+build/eco/%/rtl/.patched: $(ECO_RTL_DIR)/.patched tests/eco/%.patch
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(ECO_RTL_DIR)/*.v $(@D)/
+	patch --quiet --no-backup-if-mismatch -d $(dir $(@D)) -p1 < tests/eco/$*.patch
+	touch $@
+
+build/eco/%/model/bench: build/eco/%/rtl/.patched $(ECO_BENCH_FILES)
+	$(VERILATOR) -j 4 --top-module rawenc_tb -Mdir $(@D) -o bench --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  build/eco/$*/rtl/*.v $(ECO_BENCH_FILES) > build/eco/$*/build.log 2>&1 || (tail -20 build/eco/$*/build.log; exit 1)
+
+# $(call eco_bad_run,VARIANT,MESSAGE)
+define eco_bad_run
+	! build/eco/$(1)/model/bench +test=dense > build/eco/$(1)/run.log 2>&1
+	grep -m1 'u_macro: $(2)' build/eco/$(1)/run.log
+endef
+
+ECO_BAD := enable_high enable_late
+
+eco-check-bad: $(ECO_BAD:%=build/eco/%/rtl/.patched) $(ECO_BAD:%=build/eco/%/model/bench)
+	$(call eco_bad_run,enable_high,macro clock edge without an access)
+	$(call eco_bad_run,enable_late,access without a macro clock edge)
 
 # Both levels from a clean checkout to GDS, then release 1.1's ECO on the
 # top, sign-off of each, lane first, and the project's own checks. Every
