@@ -185,6 +185,12 @@ eco-check-bad: $(ECO_BAD:%=build/eco/%/rtl/.patched) $(ECO_BAD:%=build/eco/%/mod
 	$(call eco_bad_run,enable_high,macro clock edge without an access)
 	$(call eco_bad_run,enable_late,access without a macro clock edge)
 
+# Each SRAM's power once gated, predicted from release 1.0's sign-off run
+# (its workload activity and instance power)
+.PHONY: sram-power
+sram-power:
+	python3 scripts/sram_power.py build/signoff/rawenc/activity/activity.tcl build/signoff/rawenc/power/instances.tsv
+
 # Both levels from a clean checkout to GDS, then release 1.1's ECO on the
 # top, sign-off of each, lane first, and the project's own checks. Every
 # step runs, and the target fails if any of them failed.

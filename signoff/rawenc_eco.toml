@@ -9,12 +9,13 @@ synth = "build/synth/top_eco/rawenc.v"
 def = "build/flow/top/results/asap7/rawenc/eco/6_final.def"
 gds = "build/flow/top/results/asap7/rawenc/eco/6_final.gds"
 
-# The ECO may add and resize cells but moves no cell of release 1.0.
+# The ECO adds cells and moves no cell of release 1.0. The clock tree is
+# held too, but for the change itself.
 [frozen]
 start = "build/flow/top/results/asap7/rawenc/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["*u_sram.u_gate.u_cell", "*u_sram.u_macro_clock_buffer", "eco_*"]
-reason = "the ten SRAM clock gates are the change itself; each replaces the clock buffer that drove its SRAM alone, where there was one, and the eco_ cells are the repair buffers of the ECO's rounds"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["*u_sram.u_gate.u_cell", "*u_sram.u_macro_clock_buffer", "*u_sram.u_macro"]
+reason = "the change itself: a clock gate is added before each of the ten SRAMs and each SRAM's clock pin moves behind it, and the gate takes the place of the buffer that drove its SRAM alone, where there was one"
 
 # Our overwrite models, which also fail a run on a macro clock edge without
 # an access, or an access without an edge, once the core has been reset
