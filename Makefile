@@ -19,7 +19,8 @@ TOP_UNITS_NETLIST := build/synth/top_units/rawenc.v
 
 # Release 1.1 adds SRAM clock gates as an ECO on release 1.0's routed top.
 # rtl/ stays as released: the change is a patch, applied to a copy here,
-# and the ECO's design file names that copy and the checking SRAM models.
+# and the ECO's design file names that copy and the SRAM models that check
+# the clock gates, which the bench's builds switch on.
 ECO_PATCH := eco/sram_clock_gate.patch
 ECO_RTL_DIR := build/eco/rtl
 ECO_TOP_RTL := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(TOP_RTL))
@@ -151,7 +152,8 @@ $(ECO_RTL_DIR)/.patched: $(wildcard rtl/*.v) $(ECO_PATCH)
 $(ECO_TOP_RTL): $(ECO_RTL_DIR)/.patched
 
 $(ECO_DESIGN): design.json $(ECO_RTL_DIR)/.patched
-	sed -e 's#"rtl/#"$(ECO_RTL_DIR)/#' -e 's#"tb/models/fakeram#"eco/models/fakeram#' $< > $@
+	sed -e 's#"rtl/#"$(ECO_RTL_DIR)/#' -e 's#"tb/models/fakeram#"eco/models/fakeram#' \
+	  -e 's#^\( *\)"top": "rawenc_tb",#&\n\1"defines": ["SRAM_CLOCK_CHECK"],#' $< > $@
 
 eco-rtl: $(ECO_DESIGN)
 
@@ -170,7 +172,7 @@ build/eco/%/rtl/.patched: $(ECO_RTL_DIR)/.patched tests/eco/%.patch
 	touch $@
 
 build/eco/%/model/bench: build/eco/%/rtl/.patched $(ECO_BENCH_FILES)
-	$(VERILATOR) -j 4 --top-module rawenc_tb -Mdir $(@D) -o bench --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	$(VERILATOR) -j 4 --top-module rawenc_tb -Mdir $(@D) -o bench --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DSRAM_CLOCK_CHECK \
 	  build/eco/$*/rtl/*.v $(ECO_BENCH_FILES) > build/eco/$*/build.log 2>&1 || (tail -20 build/eco/$*/build.log; exit 1)
 
 # $(call eco_bad_run,VARIANT,MESSAGE)
@@ -184,6 +186,13 @@ ECO_BAD := enable_high enable_late
 eco-check-bad: $(ECO_BAD:%=build/eco/%/rtl/.patched) $(ECO_BAD:%=build/eco/%/model/bench)
 	$(call eco_bad_run,enable_high,macro clock edge without an access)
 	$(call eco_bad_run,enable_late,access without a macro clock edge)
+
+# Port arcs of release 1.1's Liberty views against release 1.0's, by their
+# first table value, for the integration notes
+.PHONY: views-diff
+views-diff: $(TOP_VIEWS)_ss.lib $(TOP_VIEWS)_ff.lib $(ECO_VIEWS)_ss.lib $(ECO_VIEWS)_ff.lib scripts/liberty_arcs.py
+	python3 scripts/liberty_arcs.py $(TOP_VIEWS)_ss.lib $(ECO_VIEWS)_ss.lib
+	python3 scripts/liberty_arcs.py $(TOP_VIEWS)_ff.lib $(ECO_VIEWS)_ff.lib
 
 # Each SRAM's power once gated, predicted from release 1.0's sign-off run
 # (its workload activity and instance power)
@@ -222,10 +231,10 @@ scan-shift-top: $(TOP_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.v
 	$(scan_shift) top $^
 
 # the same checks on release 1.1: its netlist, and its patched RTL with the
-# checking SRAM models
+# SRAM models that check the clock gates
 .PHONY: reset-xcheck-eco flat-timing-eco vt-share-eco scan-shift-eco
 reset-xcheck-eco: $(ECO_RTL_DIR)/.patched
-	RTL='$(ECO_RTL_DIR)/*.v' MODELS='tb/models/ICGx1_ASAP7_75t_L.v eco/models/*.v' OUT=build/probe/reset_xcheck_eco \
+	RTL='$(ECO_RTL_DIR)/*.v' MODELS='tb/models/ICGx1_ASAP7_75t_L.v eco/models/*.v' DEFINES=SRAM_CLOCK_CHECK OUT=build/probe/reset_xcheck_eco \
 	  SIM4='$(SIM4)' scripts/reset_xcheck.sh
 
 flat-timing-eco: build/flat/eco/flat_ss.rpt build/flat/eco/flat_ff.rpt

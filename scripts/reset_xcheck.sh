@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Four-state reset check: no control output unknown once the resets have acted.
-# Usage: [RTL=FILES MODELS=FILES OUT=DIR] scripts/reset_xcheck.sh [+check_from=N] [+skip_ring_reset]
+# Usage: [RTL=FILES MODELS=FILES DEFINES=NAMES OUT=DIR] scripts/reset_xcheck.sh [+check_from=N] [+skip_ring_reset]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -9,11 +9,14 @@ if [ -z "${SIM4:-}" ]; then
     exit 2
 fi
 
-# RTL and MODELS name another design's sources, such as release 1.1's
-# patched copy and its checking SRAM models.
+# RTL, MODELS and DEFINES give another design's sources, such as release
+# 1.1's patched copy and its SRAM models with their clock gate check.
 out=${OUT:-build/probe/reset_xcheck}
 mkdir -p "$out"
 ls ${RTL:-rtl/*.v} ${MODELS:-tb/models/*.v} > "$out/files.f"
+for define in ${DEFINES:-}; do
+    echo "+define+$define" >> "$out/files.f"
+done
 echo tests/reset/reset_xcheck_tb.sv >> "$out/files.f"
 
 log="$out/run.log"

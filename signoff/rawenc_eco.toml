@@ -17,8 +17,8 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["*u_sram.u_gate.u_cell", "*u_sram.u_macro_clock_buffer", "*u_sram.u_macro"]
 reason = "the change itself: a clock gate is added before each of the ten SRAMs and each SRAM's clock pin moves behind it, and the gate takes the place of the buffer that drove its SRAM alone, where there was one"
 
-# Our overwrite models, which also fail a run on a macro clock edge without
-# an access, or an access without an edge, once the core has been reset
+# Our overwrite models, which in the bench's builds also fail a run on a
+# macro clock edge without an access, or an access without an edge
 [[macro]]
 name = "fakeram_256x128"
 model = ["eco/models/fakeram_256x128.v"]

@@ -21,9 +21,11 @@ module fakeram_256x128 (
         end
     end
 
-    // top-level signals
-    // The top's own clk, rst_n and test_mode are reached by the top
-    // module's name, so the check works under any bench and in netlists.
+    // The check reaches the top's own clk, rst_n and test_mode by the top
+    // module's name, which works under any testbench and in netlists. The
+    // bench's builds define SRAM_CLOCK_CHECK. A build of the model alone,
+    // as for a pin check, has no top to reach and leaves the check out.
+`ifdef SRAM_CLOCK_CHECK
     wire core_clk = rawenc.clk;
     wire core_rst_n = rawenc.rst_n;
     wire core_test_mode = rawenc.test_mode;
@@ -68,5 +70,6 @@ module fakeram_256x128 (
         if (clk === 1'b1)
             macro_edges = macro_edges + 8'd1;
     end
+`endif
 
 endmodule
