@@ -25,9 +25,13 @@ top-route-4     rawenc       sign-off    +62.6    0      +5.3      3           0
 flat-3          both         flat        +24.3    0      +7.2      n/a         n/a     n/a
 release-1.0     both         release     +29.6,   0      +9.6,     0, 3        0       5,552,
                                          +62.6           +5.3                          5,668
+top-eco-1       rawenc       ECO         n/a      n/a    n/a       n/a         n/a     n/a
+top-eco-2       rawenc       sign-off    +62.7    0      +3.0      0 (3)       0       5,671
 flat-2          both         flat        +24.3    0      +6.9      n/a         n/a     n/a
 flat-1          both         flat        +24.3    0      +4.1      n/a         n/a     n/a
 ==============  ===========  ==========  =======  =====  ========  ==========  ======  ===========
 
 (1) with scan flops, at the floorplan's 58% utilization.
 (2) the top's own cells, tiles and SRAMs excluded.
+(3) the ECO routes incrementally, without a congestion table of its own,
+    and the router ended with no violation.

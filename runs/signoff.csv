@@ -14,6 +14,21 @@ rawenc,setup_slack_ns,0.06257
 rawenc,synth_cells,26070
 rawenc,timed_endpoints,45313
 rawenc,wire_length_um,458870
+rawenc_eco,bench_header_latency_cycles,408
+rawenc_eco,bench_slice_cycles,297
+rawenc_eco,cell_area_um2,5671.39
+rawenc_eco,core_area_um2,104845
+rawenc_eco,die_area_um2,104845
+rawenc_eco,excepted_endpoints,2036
+rawenc_eco,exceptions,17
+rawenc_eco,hold_slack_ns,0.003037
+rawenc_eco,max_delays_ns,0.889
+rawenc_eco,period_ns,0.889
+rawenc_eco,power_mw,127.723
+rawenc_eco,setup_slack_ns,0.062692
+rawenc_eco,synth_cells,26098
+rawenc_eco,timed_endpoints,45333
+rawenc_eco,wire_length_um,459154
 rawenc_lane,bench_header_latency_cycles,408
 rawenc_lane,bench_slice_cycles,297
 rawenc_lane,cell_area_um2,5552.47
