@@ -219,3 +219,65 @@ Second review
        configured index.
      - ``quality`` and ``config``
      - passes on RTL
+
+Release 1.1 review
+------------------
+
+The plan for release 1.1, the SRAM clock gates added as an ECO on release
+1.0's routed top, had the same kind of review, from one reviewer. The
+covers ran in top-eco-2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - E1
+     - An ICGx1 into the SRAM's 25 fF clock pin adds about 65 ps at FF and
+       139 ps at SS. The SRAMs were tapped above the leaves to clock them
+       early against their 50 ps input hold, so each of the 204 padded
+       SRAM input ends would miss hold by about 57 ps, and a write could be
+       skipped while the count takes the word.
+     - serious
+     - Each gate's tap on the SRAM's release 1.0 clock path and its drive
+       are chosen so that the SRAM's clock arrives as in release 1.0 at SS
+       and FF.
+     - run top-eco-2: each SRAM's arrival at SS and FF and the hold
+       buffers on its inputs against release 1.0, and sign-off hold at FF
+     - passes: SRAM clocks within 3.0 ps of release 1.0 at FF and 0.9 to 7.8 ps later at SS, hold buffers at SRAM inputs unchanged, sign-off hold +3.0 ps at FF
+   * - E2
+     - Repair after detailed routing left new hold buffers unrouted, and
+       its plain detailed placement moved release 1.0 cells, which the
+       frozen placement check fails.
+     - serious
+     - Release 1.0's cells are locked around each detailed placement and
+       keep their sizes, and the ECO runs rounds of extraction, repair,
+       placement of new cells and incremental routing until a round
+       changes nothing. A net with two or more pins and no wire stops the
+       script.
+     - ``frozen`` and ``routing`` checks of ``rawenc_eco`` (run
+       top-eco-2)
+     - passes: no release 1.0 cell moved or resized, routing clean, two rounds
+   * - E3
+     - A check that fails every idle macro clock edge would fail the scan
+       shift run, since ``test_mode`` opens every gate there.
+     - minor
+     - The SRAM models of release 1.1 check from the fourth clk edge after
+       ``rst_n`` is first seen low and only while ``test_mode`` is 0.
+     - ``make eco-check-bad`` (the check fails with the enable tied high
+       and a cycle late), and the scan shift run on release 1.1's netlist
+     - passes: both copies fail on the rule they break. The scan shift run holds ``rst_n`` high, so it never arms the check.
+   * - E4
+     - The ECO's power target stands in the unlocked configuration, where
+       it could be raised unnoticed.
+     - minor
+     - Not taken. The specification's limits stay in their locked file,
+       and the ECO's own target of 139 mW comes from the plan for release
+       1.1.
+     - ``goals`` check of ``rawenc_eco``
+     - passes: 127.7 mW against 139 mW

@@ -348,6 +348,67 @@ drops add: 2% for the top and 1% inside a tile. The lane drops 0.229%
 top-route-4). Added to the tile's worst drops, the two levels take 1.40%
 and 1.39% of the 3% for each rail.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's routed top with a clock gate before each of
+the ten SRAMs, so that an SRAM is clocked only in the cycles that access
+it. Nothing changes at the boundary. The outline, the 221 signal pins, the
+M9 supply straps and the obstructions are release 1.0's, and the sign-off
+run of release 1.1 holds the ports, pins, pin order, outline and the
+placement of every release 1.0 cell. The tiles and their views are the
+same files. ``make views`` writes release 1.1's views into
+``build/views/eco/`` under the same names as above and reads them back
+with the same check.
+
+Each gate is enabled by its SRAM's own chip enable (``ce_in``), and
+``test_mode`` at 1 opens it like the block's other clock gates. Each takes
+its clock one level above the buffer that drove its SRAM in release 1.0,
+and its drive is chosen so that the SRAM's clock arrives within 3.0 ps of
+release 1.0's at FF and 0.9 to 7.8 ps later at SS (run top-eco-2). Moving
+the SRAMs' 25 fF clock pins off six nets of the tree made the other sinks
+of those nets earlier, among them the port registers of the output stream
+and ``in_ready``. The netlist, SPEF and Liberty models therefore differ
+from release 1.0's although the pins do not, and an SoC that timed with
+release 1.0 should take all of release 1.1's views.
+
+=======================================  ===================  ===================
+Figure                                   Release 1.0          Release 1.1
+=======================================  ===================  ===================
+Power, workload, TT, whole macro         153.6 mW             127.7 mW
+Setup, func, SS, at sign-off             +62.6 ps             +62.7 ps
+Hold, func, FF, at sign-off              +5.3 ps              +3.0 ps
+Port registers from the mean arrival     19.9 ps              8.0 ps
+Static IR drop of the top, VDD / VSS     1.17% / 1.17%        0.70% / 0.71%
+Mean arrival of ``clk``, hand-off        430.3 / 255.8 ps     428.0 / 255.0 ps
+constraints, SS / FF
+``clk`` insertion, Liberty, SS           280.8 to 441.2 ps    282.0 to 443.4 ps
+``clk`` insertion, Liberty, FF           171.3 to 271.1 ps    170.5 to 271.0 ps
+Views read back, setup / hold            +55.0 / +8.1 ps      +55.0 / +5.8 ps
+=======================================  ===================  ===================
+
+These port arcs moved by more than 2.5 ps, at the smallest slew and load
+of each table (``make views-diff``). The ring ports moved by 0.2 ps at
+most, and the input stream's setup and hold checks by 2.3 ps at most.
+
+==========================================  ==================  ==================
+Arc                                         SS                  FF
+==========================================  ==================  ==================
+``out_data``, ``out_last``, clock to        up to 21.9 ps       up to 7.9 ps
+output                                      earlier             earlier
+``out_valid``, ``in_ready``, clock to       19.7 ps earlier     10.1 ps earlier
+output
+``out_ready``, setup check                  15.6 ps more        6.8 ps more
+``scan_in``, hold check                     up to 24.0 ps less  up to 10.0 ps less
+``scan_out``, clock to output               up to 12.5 ps       up to 4.0 ps
+                                            earlier             earlier
+==========================================  ==================  ==================
+
+The earlier clock-to-output arcs take hold margin from the write DMA's and
+the fabric's registers. The port budgets of the specification still hold,
+since sign-off counts them from the mean arrival, which moved by 2.3 ps at
+SS.
+
 Estimates and open items
 ------------------------
 

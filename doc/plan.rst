@@ -400,6 +400,40 @@ straight from ``rst_n``. Each lane clock-gates its transform, coder and
 estimators by activity and mode through a gate whose test enable is
 ``test_mode``.
 
+From release 1.1 each SRAM wrapper also passes the clock to its SRAM
+through a clock gate, enabled in exactly the cycles of an access (the
+wrapper's ``ce_in``, which the SRAM keeps as well), with ``test_mode`` as
+the test enable like the top's other gates. The SRAM then sees a rising
+edge only in a cycle that reads or writes it, so its contents and read data
+behave as in release 1.0. In scan shift ``test_mode`` opens every gate.
+Release 1.0 has no such gates, and the change is a patch to the RTL that
+the build applies to a copy.
+
+An idle edge changes no output, so a gate stuck open would pass every
+functional run. Release 1.1's SRAM models therefore check their clock in
+every simulation of the release (RTL, coverage, mutants and netlists),
+under the bench's define ``SRAM_CLOCK_CHECK``. A rising edge of ``clk`` is
+judged on ``ce_in`` and ``test_mode`` as they were at the falling edge
+before it:
+
+====================================================  ===========================================
+Rule                                                  Error printed
+====================================================  ===========================================
+``ce_in`` is 0 or 1                                   ``ce_in x at a checked clock edge``
+the SRAM clock rises only after ``ce_in`` was high,   ``macro clock edge without an access``
+and at most once a cycle
+every cycle with ``ce_in`` high has an SRAM clock     ``access without a macro clock edge``
+edge
+====================================================  ===========================================
+
+The check arms four ``clk`` edges after the first edge that samples
+``rst_n`` low, when the core reset has acted, stays armed through later
+resets, and holds off while ``test_mode`` is 1, since in scan shift that
+opens every gate. With three edges the four-state simulator stops on an
+unknown ``ce_in``. ``make eco-check-bad`` runs two broken copies of the
+patched RTL, with the gate enable tied high and one register late, and
+passes only if each fails on its rule.
+
 Timing
 ------
 
@@ -491,6 +525,19 @@ VSS alternate along each row and from row to row, which gives 53 VDD and
 52 VSS bumps. Each bump's 12 um pad lands on 12 um of its own rail's M9
 strap, and the top's IR analysis feeds each rail at points 2 um apart along
 those pieces (``scripts/feed_points.py`` writes them).
+
+The SRAMs' views charge their clock energy, 1.345 pJ on each edge, whether
+the SRAM is enabled or not, so in release 1.0 the ten SRAMs drew 31.7 mW of
+the top's 153.6 mW on the sign-off workload, where a lane's SRAM is
+accessed in 11% of the cycles and a staging SRAM in 29%. Release 1.1 gates
+each SRAM's clock with its own enable. Each gate takes its clock from the SRAM's
+clock path of release 1.0, on the input net of the buffer that drove the
+SRAM, and takes that buffer's place where it drove the SRAM alone. Its drive
+(ICGx3 to ICGx6p67DC) is chosen so that the SRAM's clock still arrives
+within a few ps of its release 1.0 arrival at SS and FF. The SRAMs were tapped early to save hold
+buffers on their inputs, and a gate simply put in front of the pin would
+have added about 65 ps at FF. The gate's enable is timed at the gate's
+clock pin, which lies above the leaves.
 
 The top's grid is set by that drop. M5 and M6 run at a 4.32 um pitch as in
 the tiles. M7 straps (0.544 um, the layer's widest) run every 5.4 um, and
