@@ -242,8 +242,10 @@ flat-timing-eco: build/flat/eco/flat_ss.rpt build/flat/eco/flat_ff.rpt
 vt-share-eco: $(ECO_RESULTS)/6_final.v
 	tclsh scripts/vt_share.tcl $<
 
+# The SRAM models with their clock gate check build into this run too. It
+# holds rst_n high, so the check never arms here.
 scan-shift-eco: $(ECO_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.v
-	OUT=build/scan/eco $(scan_shift) top $^
+	OUT=build/scan/eco SRAM_MODELS='eco/models/fakeram*.v' SIM_DEFINES=-DSRAM_CLOCK_CHECK $(scan_shift) top $^
 
 # a copy of the placed lane with one scan input tied low, which must fail
 scan-shift-bad: $(LANE_DEF)
@@ -299,6 +301,7 @@ excerpts:
 	mkdir -p build/excerpts
 	python3 scripts/excerpts.py rawenc_lane $(LANE_RESULTS) build/flow/lane build/signoff/rawenc_lane > build/excerpts/rawenc_lane.txt
 	python3 scripts/excerpts.py rawenc $(TOP_RESULTS) build/flow/top build/signoff/rawenc > build/excerpts/rawenc.txt
+	python3 scripts/excerpts.py rawenc_eco $(ECO_RESULTS) build/flow/top build/signoff/rawenc_eco > build/excerpts/rawenc_eco.txt
 
 # floorplan and scan targets of a placed level
 check_floorplan = LEVEL=$(1) DEF=$(2) CONFIG=flow/$(1)/config.mk LEF_FILES='$(3)' \

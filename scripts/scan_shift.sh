@@ -3,6 +3,7 @@
 # Usage: scripts/scan_shift.sh lane NETLIST [--cut]
 #        scripts/scan_shift.sh top NETLIST LANE_NETLIST [--cut]
 # --cut ties one scan input in a copy of the netlist low, which must fail.
+# SRAM_MODELS and SIM_DEFINES give other SRAM models and their defines.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -60,13 +61,13 @@ KEEP=ICGx1_ASAP7_75t_L tclsh scripts/cell_models.tcl "$out/cells.v" $netlists
 {
     echo "$out/cells.v"
     echo tb/models/ICGx1_ASAP7_75t_L.v
-    [ "$level" = top ] && ls tb/models/fakeram*.v
+    [ "$level" = top ] && ls ${SRAM_MODELS:-tb/models/fakeram*.v}
     for file in $netlists; do echo "$file"; done
     echo tests/scan/scan_shift_tb.sv
 } > "$out/files.f"
 
 # The run is a few thousand cycles, so the model is compiled unoptimized.
-$VERILATOR -j 4 --top-module scan_shift_tb -Mdir "$out/model" -o scan_shift $defines \
+$VERILATOR -j 4 --top-module scan_shift_tb -Mdir "$out/model" -o scan_shift $defines ${SIM_DEFINES:-} \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
     --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -f "$out/files.f" > "$out/build.log" 2>&1 \
