@@ -357,10 +357,10 @@ ci-groups-eco: $(ECO_DESIGN)
 model-selftest:
 	python3 model/rawenc_model.py --selftest
 
-# Every landing: the quick sign-off groups at both levels, the lane's flow,
-# the top's placement with its checks, and our own simulations. The groups
-# need no layout, so everything runs side by side and the top's mutants
-# set the pace. Each step keeps its own thread count, output is printed a
+# Every landing: the quick sign-off groups at both levels and of release
+# 1.1, the lane's flow, the top's placement with its checks, release 1.1's
+# early run and broken copies, and our own simulations. The groups need no
+# layout, so everything runs side by side and the mutants set the pace. Each step keeps its own thread count, output is printed a
 # step at a time, and every step runs even after one has failed.
 CI_JOBS := 6
 CI_STEPS := ci-groups-top ci-groups-eco ci-flow ci-top-flow early-eco ci-groups-lane model-selftest round-trip reset-xcheck \

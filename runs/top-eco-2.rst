@@ -106,7 +106,14 @@ patch were caught, one of them (the stage SRAM's gated clock stuck at 1)
 by the clock check of the SRAM models. Hold at FF fell by 2.3 ps, on the
 paths whose launch clock came earlier when the SRAM loads left their nets.
 The flat figures come from ``make flat-timing-eco`` on the flow's
-extraction.
+extraction. ``test_mode`` gained the ten gates' test enables, and the
+worst slew of the top at SS is now on one of them (sign-off's electrical
+check, func mode):
+
+::
+
+   Pin                                        Limit        Slew       Slack
+   lane[6].u_buffer.u_sram.u_gate.u_cell/SE    0.320000    0.250641    0.069359 (MET)
 
 Power falls as predicted in run top-eco-1, SRAM by SRAM:
 
