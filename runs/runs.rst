@@ -27,6 +27,9 @@ release-1.0     both         release     +29.6,   0      +9.6,     0, 3        0
                                          +62.6           +5.3                          5,668
 top-eco-1       rawenc       ECO         n/a      n/a    n/a       n/a         n/a     n/a
 top-eco-2       rawenc       sign-off    +62.7    0      +3.0      0 (3)       0       5,671
+release-1.1     all three    release     +29.6,   0      +9.6,     0, 3, 0     0       5,552,
+                                         +62.6,          +5.3,                         5,668,
+                                         +62.7           +3.0                          5,671
 flat-2          both         flat        +24.3    0      +6.9      n/a         n/a     n/a
 flat-1          both         flat        +24.3    0      +4.1      n/a         n/a     n/a
 ==============  ===========  ==========  =======  =====  ========  ==========  ======  ===========
