@@ -200,6 +200,38 @@ views-diff: $(TOP_VIEWS)_ss.lib $(TOP_VIEWS)_ff.lib $(ECO_VIEWS)_ss.lib $(ECO_VI
 sram-power:
 	python3 scripts/sram_power.py build/signoff/rawenc/activity/activity.tcl build/signoff/rawenc/power/instances.tsv
 
+# The check must stay silent while test_mode opens the gates. A bench arms
+# it in reset and then holds test_mode high while no SRAM is accessed, and
+# a copy of the models without the hold-off must fail that bench.
+ECO_TEST_MODE_FILES := $(ECO_RTL_DIR)/.patched tb/models/ICGx1_ASAP7_75t_L.v tests/eco/test_mode_tb.sv
+
+build/eco/test_mode_bad/models/.made: eco/models/fakeram_256x128.v eco/models/fakeram7_128x64.v
+	mkdir -p $(@D)
+	for model in $^; do sed "s/core_test_mode === 1'b0/1'b1/g" $$model > $(@D)/$$(basename $$model); done
+	! grep -q core_test_mode.*=== $(@D)/*.v
+	touch $@
+
+# $(call test_mode_bench,FOLDER,MODELS)
+define test_mode_bench
+	$(VERILATOR) -j 4 --top-module test_mode_tb -Mdir $(1)/model -o bench --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -DSRAM_CLOCK_CHECK $(ECO_RTL_DIR)/*.v tb/models/ICGx1_ASAP7_75t_L.v $(2) tests/eco/test_mode_tb.sv \
+	  > $(1)/build.log 2>&1 || (tail -20 $(1)/build.log; exit 1)
+endef
+
+build/eco/test_mode/model/bench: $(ECO_TEST_MODE_FILES) eco/models/fakeram_256x128.v eco/models/fakeram7_128x64.v
+	mkdir -p build/eco/test_mode
+	$(call test_mode_bench,build/eco/test_mode,eco/models/fakeram_256x128.v eco/models/fakeram7_128x64.v)
+
+build/eco/test_mode_bad/model/bench: $(ECO_TEST_MODE_FILES) build/eco/test_mode_bad/models/.made
+	$(call test_mode_bench,build/eco/test_mode_bad,build/eco/test_mode_bad/models/*.v)
+
+.PHONY: eco-check-test-mode
+eco-check-test-mode: build/eco/test_mode/model/bench build/eco/test_mode_bad/model/bench
+	build/eco/test_mode/model/bench > build/eco/test_mode/run.log 2>&1 || (tail -5 build/eco/test_mode/run.log; exit 1)
+	grep '^TEST_MODE PASS' build/eco/test_mode/run.log
+	! build/eco/test_mode_bad/model/bench > build/eco/test_mode_bad/run.log 2>&1
+	grep -m1 'u_macro: macro clock edge without an access' build/eco/test_mode_bad/run.log
+
 # Both levels from a clean checkout to GDS, then release 1.1's ECO on the
 # top, sign-off of each, lane first, and the project's own checks. Every
 # step runs, and the target fails if any of them failed.
@@ -359,12 +391,12 @@ model-selftest:
 
 # Every landing: the quick sign-off groups at both levels and of release
 # 1.1, the lane's flow, the top's placement with its checks, release 1.1's
-# early run and broken copies, and our own simulations. The groups need no
+# early run and its clock check's benches, and our own simulations. The groups need no
 # layout, so everything runs side by side and the mutants set the pace. Each step keeps its own thread count, output is printed a
 # step at a time, and every step runs even after one has failed.
 CI_JOBS := 6
 CI_STEPS := ci-groups-top ci-groups-eco ci-flow ci-top-flow early-eco ci-groups-lane model-selftest round-trip reset-xcheck \
-	eco-check-bad check-floorplan-bad
+	eco-check-bad eco-check-test-mode check-floorplan-bad
 
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target --keep-going $(CI_STEPS)

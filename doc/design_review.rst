@@ -270,8 +270,13 @@ covers ran in top-eco-2.
      - The SRAM models of release 1.1 check from the fourth clk edge after
        ``rst_n`` is first seen low and only while ``test_mode`` is 0.
      - ``make eco-check-bad`` (the check fails with the enable tied high
-       and a cycle late), and the scan shift run on release 1.1's netlist
-     - passes: both copies fail on the rule they break. The scan shift run holds ``rst_n`` high, so it never arms the check.
+       and a cycle late), ``make eco-check-test-mode`` (armed, then
+       ``test_mode`` at 1 with idle SRAMs), and the scan shift run on
+       release 1.1's netlist
+     - passes: both copies fail on the rule they break, and 200 idle edges
+       under ``test_mode`` pass silently, which the models without the
+       hold-off fail. The scan shift run holds ``rst_n`` high, so it never
+       arms the check.
    * - E4
      - The ECO's power target stands in the unlocked configuration, where
        it could be raised unnoticed.

@@ -432,7 +432,10 @@ resets, and holds off while ``test_mode`` is 1, since in scan shift that
 opens every gate. With three edges the four-state simulator stops on an
 unknown ``ce_in``. ``make eco-check-bad`` runs two broken copies of the
 patched RTL, with the gate enable tied high and one register late, and
-passes only if each fails on its rule.
+passes only if each fails on its rule. ``make eco-check-test-mode`` arms
+the check in reset and then holds ``test_mode`` at 1 for 200 cycles with
+no SRAM accessed, which must pass, while a copy of the models without the
+hold-off must fail.
 
 Timing
 ------
