@@ -63,32 +63,6 @@ endef
 
 orfs_results = build/flow/$(1)/results/asap7/$(2)/base
 
-# lane
-LANE_RESULTS := $(call orfs_results,lane,rawenc_lane)
-LANE_DEF := $(LANE_RESULTS)/3_3_place_gp.def
-LANE_ORFS = $(ORFS) DESIGN_CONFIG=flow/lane/config.mk SYNTH_NETLIST_FILES=$(abspath $(LANE_NETLIST)) VERILOG_FILES='$(LANE_RTL)'
-
-$(LANE_NETLIST): $(LANE_RTL) $(LANE_SDC) tools/synth.tcl
-	$(call synthesize,rawenc_lane,$(LANE_SDC),$(LANE_RTL),$(@D))
-
-$(LANE_RESULTS)/1_synth.odb: $(LANE_NETLIST) $(LANE_SDC)
-	mkdir -p $(@D)
-	cp $(LANE_NETLIST) $(@D)/1_2_yosys.v
-	cp $(LANE_SDC) $(@D)/1_2_yosys.sdc
-	$(LANE_ORFS) do-1_synth
-
-LANE_FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,tile_size.tcl lane_pins.tcl scan_swap.tcl lane_pdn.tcl)
-LANE_PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_stitch.tcl placed_report.tcl)
-
-$(LANE_RESULTS)/2_floorplan.odb: $(LANE_RESULTS)/1_synth.odb flow/lane/config.mk $(LANE_FLOORPLAN_SCRIPTS)
-	$(LANE_ORFS) do-floorplan
-
-$(LANE_RESULTS)/3_3_place_gp.odb $(LANE_DEF) &: $(LANE_RESULTS)/2_floorplan.odb $(LANE_PLACE_SCRIPTS)
-	$(LANE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-
-$(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/3_3_place_gp.odb tools/scan_enable_tree.tcl
-	$(LANE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-
 # slow-corner timing of a placed level: $(call placed_timing,ODB,SDC,LIBS,LOOPS,REPORT)
 define placed_timing
 	LIB_FILES='$(3)' ODB=$(1) SDC=$(2) LOOPS='$(4)' REPORT=$(5) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -96,18 +70,12 @@ define placed_timing
 	head -3 $(5)
 endef
 
-LANE_LOOPS := packer u_packer.fill* {u_packer.fill* u_packer.word*}
-TOP_LOOPS := fullness u_rate.fullness* u_rate.fullness*
-
-$(LANE_RESULTS)/3_3_place_gp_timing.rpt: $(LANE_RESULTS)/3_3_place_gp.odb flow/scripts/report_timing.tcl
-	$(call placed_timing,$<,$(LANE_SDC),$(SLOW_LIBS),$(LANE_LOOPS),$@)
-
-$(LANE_RESULTS)/3_place_timing.rpt: $(LANE_RESULTS)/3_place.odb flow/scripts/report_timing.tcl
-	$(call placed_timing,$<,$(LANE_SDC),$(SLOW_LIBS),$(LANE_LOOPS),$@)
-
-# Clock tree, routing and the final database. Each stage keeps its
-# database, so a change reruns from the stage that it touches.
-CTS_SCRIPTS := flow/scripts/clock_wires.tcl flow/scripts/cts_repair.tcl
+# stage timing: $(call stage_timing,ODB,SDC,LIBS,LOOPS,REPORT,PARASITICS,CHECK)
+define stage_timing
+	LIB_FILES='$(3)' ODB=$(1) SDC=$(2) LOOPS='$(4)' REPORT=$(5) PARASITICS=$(6) CHECK=$(7) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_RUN) flow/scripts/report_timing.tcl > $(5:.rpt=.log) 2>&1 || (tail -20 $(5:.rpt=.log); exit 1)
+	head -4 $(5)
+endef
 
 # Global routing is judged before detailed routing starts: the run stops
 # when more gcell edges overflow than LIMIT. $(call route_overflow,LOG,LIMIT)
@@ -122,42 +90,119 @@ define route_clean
 	  test -n "$$violations" && test "$$violations" -eq 0 || (echo "router violations: $${violations:-no report} in $(1)"; exit 1)
 endef
 
-$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(CTS_SCRIPTS) $(LANE_SDC)
-	$(LANE_ORFS) do-4_1_cts do-4_cts
-
-$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb
-	$(LANE_ORFS) do-5_1_grt
-	$(call route_overflow,build/flow/lane/logs/asap7/rawenc_lane/base/5_1_grt.log,0)
-
-$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
-	$(LANE_ORFS) do-5_2_route
-	$(call route_clean,build/flow/lane/logs/asap7/rawenc_lane/base/5_2_route.log)
-	$(LANE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
-
-$(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.def $(LANE_RESULTS)/6_final.v &: $(LANE_RESULTS)/5_route.odb
-	$(LANE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-
-$(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.def
-	$(LANE_ORFS) do-gds
-
-# stage timing: $(call stage_timing,ODB,SDC,LIBS,LOOPS,REPORT,PARASITICS,CHECK)
-define stage_timing
-	LIB_FILES='$(3)' ODB=$(1) SDC=$(2) LOOPS='$(4)' REPORT=$(5) PARASITICS=$(6) CHECK=$(7) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(PNR_RUN) flow/scripts/report_timing.tcl > $(5:.rpt=.log) 2>&1 || (tail -20 $(5:.rpt=.log); exit 1)
-	head -4 $(5)
+# $(call level_view,ODB,SDC,LIBRARY,LIBS,LIB_OUT,EXTRA)
+define level_view
+	LIB_FILES='$(4)' ODB=$(1) SDC=$(2) LIBRARY=$(3) LIB_OUT=$(5) PLATFORM_DIR=$(PLATFORM_DIR) $(6) \
+	  $(PNR_RUN) flow/scripts/block_views.tcl > $(5:.lib=.log) 2>&1 || (tail -20 $(5:.lib=.log); exit 1)
 endef
 
-$(LANE_RESULTS)/4_cts_timing.rpt: $(LANE_RESULTS)/4_cts.odb flow/scripts/report_timing.tcl
-	$(call stage_timing,$<,$(LANE_SDC),$(SLOW_LIBS),$(LANE_LOOPS),$@,clock_tree,max)
+LANE_LOOPS := packer u_packer.fill* {u_packer.fill* u_packer.word*}
+TOP_LOOPS := fullness u_rate.fullness* u_rate.fullness*
 
-$(LANE_RESULTS)/5_1_grt_timing.rpt: $(LANE_RESULTS)/5_1_grt.odb flow/scripts/report_timing.tcl
-	$(call stage_timing,$<,$(LANE_SDC),$(SLOW_LIBS),$(LANE_LOOPS),$@,global_route,max)
+LANE_FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,tile_size.tcl lane_pins.tcl scan_swap.tcl lane_pdn.tcl)
+LANE_PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_stitch.tcl placed_report.tcl)
+CTS_SCRIPTS := flow/scripts/clock_wires.tcl flow/scripts/cts_repair.tcl
 
-$(LANE_RESULTS)/6_final_ss.rpt: $(LANE_RESULTS)/6_final.odb flow/scripts/report_timing.tcl
-	$(call stage_timing,$<,$(LANE_SDC),$(SLOW_LIBS),$(LANE_LOOPS),$@,extracted,max)
+# A lane build, from synthesis through the routed tile to its views for
+# the top: the released lane (LANE) and the 1.2 GHz grade's (GRADE_LANE).
+# Each has its NETLIST, SDC, CONFIG, RESULTS, LOGS, SYNTH_SETTINGS and
+# ABSTRACT folder. Each stage keeps its database, so a change reruns from
+# the stage that it touches. $(call lane_rules,PREFIX)
+define lane_rules
+$(1)_DEF := $$($(1)_RESULTS)/3_3_place_gp.def
+$(1)_ORFS = $$(ORFS) DESIGN_CONFIG=$$($(1)_CONFIG) SYNTH_NETLIST_FILES=$$(abspath $$($(1)_NETLIST)) VERILOG_FILES='$$(LANE_RTL)'
 
-$(LANE_RESULTS)/6_final_ff.rpt: $(LANE_RESULTS)/6_final.odb flow/scripts/report_timing.tcl
-	$(call stage_timing,$<,$(LANE_SDC),$(FAST_LIBS),$(LANE_LOOPS),$@,extracted,min)
+$$($(1)_NETLIST): $$(LANE_RTL) $$($(1)_SDC) tools/synth.tcl
+	$$(call synthesize,rawenc_lane,$$($(1)_SDC),$$(LANE_RTL),$$(@D),,,$$($(1)_SYNTH_SETTINGS))
+
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_NETLIST) $$($(1)_SDC)
+	mkdir -p $$(@D)
+	cp $$($(1)_NETLIST) $$(@D)/1_2_yosys.v
+	cp $$($(1)_SDC) $$(@D)/1_2_yosys.sdc
+	$$($(1)_ORFS) do-1_synth
+
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_CONFIG) $$(LANE_FLOORPLAN_SCRIPTS)
+	$$($(1)_ORFS) do-floorplan
+
+$$($(1)_RESULTS)/3_3_place_gp.odb $$($(1)_DEF) &: $$($(1)_RESULTS)/2_floorplan.odb $$(LANE_PLACE_SCRIPTS)
+	$$($(1)_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/3_3_place_gp.odb tools/scan_enable_tree.tcl
+	$$($(1)_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$$($(1)_RESULTS)/3_3_place_gp_timing.rpt: $$($(1)_RESULTS)/3_3_place_gp.odb flow/scripts/report_timing.tcl
+	$$(call placed_timing,$$<,$$($(1)_SDC),$$(SLOW_LIBS),$$(LANE_LOOPS),$$@)
+
+$$($(1)_RESULTS)/3_place_timing.rpt: $$($(1)_RESULTS)/3_place.odb flow/scripts/report_timing.tcl
+	$$(call placed_timing,$$<,$$($(1)_SDC),$$(SLOW_LIBS),$$(LANE_LOOPS),$$@)
+
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$(CTS_SCRIPTS) $$($(1)_SDC)
+	$$($(1)_ORFS) do-4_1_cts do-4_cts
+
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb
+	$$($(1)_ORFS) do-5_1_grt
+	$$(call route_overflow,$$($(1)_LOGS)/5_1_grt.log,0)
+
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb
+	$$($(1)_ORFS) do-5_2_route
+	$$(call route_clean,$$($(1)_LOGS)/5_2_route.log)
+	$$($(1)_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+$$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/6_final.v &: $$($(1)_RESULTS)/5_route.odb
+	$$($(1)_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.def
+	$$($(1)_ORFS) do-gds
+
+$$($(1)_RESULTS)/4_cts_timing.rpt: $$($(1)_RESULTS)/4_cts.odb flow/scripts/report_timing.tcl
+	$$(call stage_timing,$$<,$$($(1)_SDC),$$(SLOW_LIBS),$$(LANE_LOOPS),$$@,clock_tree,max)
+
+$$($(1)_RESULTS)/5_1_grt_timing.rpt: $$($(1)_RESULTS)/5_1_grt.odb flow/scripts/report_timing.tcl
+	$$(call stage_timing,$$<,$$($(1)_SDC),$$(SLOW_LIBS),$$(LANE_LOOPS),$$@,global_route,max)
+
+$$($(1)_RESULTS)/6_final_ss.rpt: $$($(1)_RESULTS)/6_final.odb flow/scripts/report_timing.tcl
+	$$(call stage_timing,$$<,$$($(1)_SDC),$$(SLOW_LIBS),$$(LANE_LOOPS),$$@,extracted,max)
+
+$$($(1)_RESULTS)/6_final_ff.rpt: $$($(1)_RESULTS)/6_final.odb flow/scripts/report_timing.tcl
+	$$(call stage_timing,$$<,$$($(1)_SDC),$$(FAST_LIBS),$$(LANE_LOOPS),$$@,extracted,min)
+
+# Views for the top and for hand-off, from the routed tile: the LEF, and
+# Liberty at each corner in a session of its own, from the constraints
+# without the port driver, which would count into every arc.
+$$($(1)_ABSTRACT)/rawenc_lane.sdc: $$($(1)_SDC)
+	mkdir -p $$(@D)
+	grep -v '^set_driving_cell' $$< > $$@
+
+$(1)_VIEW_INPUTS := $$($(1)_RESULTS)/6_final.odb $$($(1)_ABSTRACT)/rawenc_lane.sdc flow/scripts/block_views.tcl
+
+$$($(1)_ABSTRACT)/rawenc_lane.lef $$($(1)_ABSTRACT)/rawenc_lane_ss.lib &: $$($(1)_VIEW_INPUTS)
+	$$(call level_view,$$($(1)_RESULTS)/6_final.odb,$$($(1)_ABSTRACT)/rawenc_lane.sdc,rawenc_lane_ss,$$(SLOW_LIBS),$$($(1)_ABSTRACT)/rawenc_lane_ss.lib,LEF_OUT=$$($(1)_ABSTRACT)/rawenc_lane.lef)
+
+$$($(1)_ABSTRACT)/rawenc_lane_tt.lib: $$($(1)_VIEW_INPUTS)
+	$$(call level_view,$$($(1)_RESULTS)/6_final.odb,$$($(1)_ABSTRACT)/rawenc_lane.sdc,rawenc_lane_tt,$$(TYPICAL_LIBS),$$@)
+
+$$($(1)_ABSTRACT)/rawenc_lane_ff.lib: $$($(1)_VIEW_INPUTS)
+	$$(call level_view,$$($(1)_RESULTS)/6_final.odb,$$($(1)_ABSTRACT)/rawenc_lane.sdc,rawenc_lane_ff,$$(FAST_LIBS),$$@)
+
+$(1)_VIEWS := $$($(1)_ABSTRACT)/rawenc_lane.lef $$(foreach corner,ss tt ff,$$($(1)_ABSTRACT)/rawenc_lane_$$(corner).lib)
+endef
+
+# the released lane
+LANE_CONFIG := flow/lane/config.mk
+LANE_RESULTS := $(call orfs_results,lane,rawenc_lane)
+LANE_LOGS := build/flow/lane/logs/asap7/rawenc_lane/base
+LANE_ABSTRACT := build/views
+$(eval $(call lane_rules,LANE))
+
+# The 1.2 GHz grade's lane. Synthesis prices an SLVT cell close to its LVT
+# twin, which has the same footprint, so that the tighter clock is met by
+# Vt at the released cell area rather than by larger cells.
+GRADE_LANE_CONFIG := flow/lane_1g2/config.mk
+GRADE_LANE_RESULTS := build/flow/lane_1g2/results/asap7/rawenc_lane/1g2
+GRADE_LANE_LOGS := build/flow/lane_1g2/logs/asap7/rawenc_lane/1g2
+GRADE_LANE_ABSTRACT := build/views/1g2
+GRADE_LANE_SYNTH_SETTINGS := LEAK_PRICE=0.01
+$(eval $(call lane_rules,GRADE_LANE))
 
 build/ci/lane/checks.log: $(LANE_DEF) $(LANE_SDC) flow/scripts/ci_checks.tcl
 	$(call placed_checks,$(LANE_DEF),$(LANE_SDC),$(CELL_LEFS),$(SLOW_LIBS),$@)
@@ -166,79 +211,13 @@ build/equivalence/lane/report.json: $(LANE_RESULTS)/3_3_place_gp.odb tools/equiv
 	LIB_FILES='$(SLOW_LIBS)' tools/equivalence.sh rawenc_lane $(LANE_RESULTS)/3_3_place_gp.v \
 	  $(dir $(LANE_NETLIST))stages $(@D) $(LANE_RTL)
 
-# Lane views for the top and for hand-off, from the routed tile: the LEF,
-# and Liberty at each corner in a session of its own.
-LANE_ABSTRACT := build/views
-$(LANE_ABSTRACT)/rawenc_lane.sdc: $(LANE_SDC)
-	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
-
-# $(call level_view,ODB,SDC,LIBRARY,LIBS,LIB_OUT,EXTRA)
-define level_view
-	LIB_FILES='$(4)' ODB=$(1) SDC=$(2) LIBRARY=$(3) LIB_OUT=$(5) PLATFORM_DIR=$(PLATFORM_DIR) $(6) \
-	  $(PNR_RUN) flow/scripts/block_views.tcl > $(5:.lib=.log) 2>&1 || (tail -20 $(5:.lib=.log); exit 1)
-endef
-
-LANE_VIEW_INPUTS := $(LANE_RESULTS)/6_final.odb $(LANE_ABSTRACT)/rawenc_lane.sdc flow/scripts/block_views.tcl
-lane_view = $(call level_view,$(LANE_RESULTS)/6_final.odb,$(LANE_ABSTRACT)/rawenc_lane.sdc,rawenc_lane_$(1),$(2),$(LANE_ABSTRACT)/rawenc_lane_$(1).lib,$(3))
-
-$(LANE_ABSTRACT)/rawenc_lane.lef $(LANE_ABSTRACT)/rawenc_lane_ss.lib &: $(LANE_VIEW_INPUTS)
-	$(call lane_view,ss,$(SLOW_LIBS),LEF_OUT=$(LANE_ABSTRACT)/rawenc_lane.lef)
-
-$(LANE_ABSTRACT)/rawenc_lane_tt.lib: $(LANE_VIEW_INPUTS)
-	$(call lane_view,tt,$(TYPICAL_LIBS))
-
-$(LANE_ABSTRACT)/rawenc_lane_ff.lib: $(LANE_VIEW_INPUTS)
-	$(call lane_view,ff,$(FAST_LIBS))
-
-LANE_VIEWS := $(LANE_ABSTRACT)/rawenc_lane.lef $(foreach corner,ss tt ff,$(LANE_ABSTRACT)/rawenc_lane_$(corner).lib)
-
-# top
-TOP_RESULTS := $(call orfs_results,top,rawenc)
-TOP_DEF := $(TOP_RESULTS)/3_3_place_gp.def
-TOP_ORFS = $(ORFS) DESIGN_CONFIG=flow/top/config.mk SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) VERILOG_FILES='$(TOP_RTL)' \
-	PRE_DETAIL_PLACE_TCL=tools/top_settings.tcl POST_DETAIL_ROUTE_TCL=tools/route_eco.tcl
-
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(LANE_ABSTRACT)/rawenc_lane_ss.lib
-	$(call synthesize,rawenc,$(TOP_SDC),$(TOP_RTL),$(@D),rawenc_lane,$(SRAM_LIBS) $(LANE_ABSTRACT)/rawenc_lane_ss.lib)
-
-$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(TOP_SDC) $(LANE_VIEWS)
-	mkdir -p $(@D)
-	cp $(TOP_NETLIST) $(@D)/1_2_yosys.v
-	cp $(TOP_SDC) $(@D)/1_2_yosys.sdc
-	$(TOP_ORFS) do-1_synth
-
+# A top build, from synthesis on its tiles' views to the routed top:
+# release 1.0's (TOP) and the 1.2 GHz grade's (GRADE_TOP). Each has its
+# NETLIST, SDC, RTL, CONFIG, RESULTS, LOGS, and LANE (the lane build whose
+# views and GDS it takes). $(call top_rules,PREFIX)
 TOP_FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,top_size.tcl top_plan.tcl top_floorplan.tcl top_pins.tcl top_macros.tcl scan_swap.tcl top_pdn.tcl)
 TOP_PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_stitch.tcl placed_report.tcl)
-
-# The macros are placed with the pins in the first floorplan step. The
-# flow's macro placer is left out: it stops at MPL-0005 on the tiles even
-# where place_macro has put them on the track grid.
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb flow/top/config.mk $(TOP_FLOORPLAN_SCRIPTS)
-	$(TOP_ORFS) do-2_1_floorplan
-	cp $(TOP_RESULTS)/2_1_floorplan.odb $(TOP_RESULTS)/2_2_floorplan_macro.odb
-	$(TOP_ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
-
-$(TOP_RESULTS)/3_3_place_gp.odb $(TOP_DEF) &: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_SCRIPTS)
-	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-
-TOP_LEGAL_DEF := $(TOP_RESULTS)/3_5_place_dp.def
-$(TOP_RESULTS)/3_place.odb $(TOP_LEGAL_DEF) &: $(TOP_RESULTS)/3_3_place_gp.odb tools/scan_enable_tree.tcl flow/scripts/legal_def.tcl tools/top_settings.tcl
-	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-
-TOP_TIMING_LIBS := $(SLOW_LIBS) $(SRAM_LIBS) $(LANE_ABSTRACT)/rawenc_lane_ss.lib
-
-$(TOP_RESULTS)/3_3_place_gp_timing.rpt: $(TOP_RESULTS)/3_3_place_gp.odb flow/scripts/report_timing.tcl
-	$(call placed_timing,$<,$(TOP_SDC),$(TOP_TIMING_LIBS),$(TOP_LOOPS),$@)
-
-$(TOP_RESULTS)/3_place_timing.rpt: $(TOP_RESULTS)/3_place.odb flow/scripts/report_timing.tcl
-	$(call placed_timing,$<,$(TOP_SDC),$(TOP_TIMING_LIBS),$(TOP_LOOPS),$@)
-
 TOP_CTS_SCRIPTS := $(CTS_SCRIPTS) flow/scripts/top_cts_pre.tcl flow/scripts/top_cts_post.tcl flow/scripts/scan_reorder.tcl
-TOP_FAST_LIBS := $(FAST_LIBS) $(SRAM_LIBS) $(LANE_ABSTRACT)/rawenc_lane_ff.lib
-
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_SCRIPTS) $(TOP_SDC)
-	$(TOP_ORFS) do-4_1_cts do-4_cts
 
 # Global routing at the top ends with about five overflowing edges in the
 # 2 um gap between the two code SRAMs of tile column 2, with 0.15 or 0.10
@@ -246,62 +225,130 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_SCRIPTS) $(TOP_SD
 # own check allows no violation.
 TOP_OVERFLOW_LIMIT := 10
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/scripts/band_routing.tcl
-	$(TOP_ORFS) do-5_1_grt
-	$(call route_overflow,build/flow/top/logs/asap7/rawenc/base/5_1_grt.log,$(TOP_OVERFLOW_LIMIT))
+define top_rules
+$(1)_DEF := $$($(1)_RESULTS)/3_3_place_gp.def
+$(1)_LEGAL_DEF := $$($(1)_RESULTS)/3_5_place_dp.def
+$(1)_ORFS = $$(ORFS) DESIGN_CONFIG=$$($(1)_CONFIG) SYNTH_NETLIST_FILES=$$(abspath $$($(1)_NETLIST)) VERILOG_FILES='$$($(1)_RTL)' \
+	PRE_DETAIL_PLACE_TCL=tools/top_settings.tcl POST_DETAIL_ROUTE_TCL=tools/route_eco.tcl
+$(1)_TIMING_LIBS := $$(SLOW_LIBS) $$(SRAM_LIBS) $$($$($(1)_LANE)_ABSTRACT)/rawenc_lane_ss.lib
+$(1)_FAST_LIBS := $$(FAST_LIBS) $$(SRAM_LIBS) $$($$($(1)_LANE)_ABSTRACT)/rawenc_lane_ff.lib
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb tools/route_eco.tcl
-	$(TOP_ORFS) do-5_2_route
-	$(call route_clean,build/flow/top/logs/asap7/rawenc/base/5_2_route.log)
-	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+$$($(1)_NETLIST): $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl $$($$($(1)_LANE)_ABSTRACT)/rawenc_lane_ss.lib
+	$$(call synthesize,rawenc,$$($(1)_SDC),$$($(1)_RTL),$$(@D),rawenc_lane,$$(SRAM_LIBS) $$($$($(1)_LANE)_ABSTRACT)/rawenc_lane_ss.lib)
 
-$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v &: $(TOP_RESULTS)/5_route.odb flow/scripts/upper_layer_rc.tcl
-	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_NETLIST) $$($(1)_SDC) $$($$($(1)_LANE)_VIEWS)
+	mkdir -p $$(@D)
+	cp $$($(1)_NETLIST) $$(@D)/1_2_yosys.v
+	cp $$($(1)_SDC) $$(@D)/1_2_yosys.sdc
+	$$($(1)_ORFS) do-1_synth
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(LANE_RESULTS)/6_final.gds
-	$(TOP_ORFS) do-gds
+# The macros are placed with the pins in the first floorplan step. The
+# flow's macro placer is left out: it stops at MPL-0005 on the tiles even
+# where place_macro has put them on the track grid.
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_CONFIG) flow/top/config.mk $$(TOP_FLOORPLAN_SCRIPTS)
+	$$($(1)_ORFS) do-2_1_floorplan
+	cp $$($(1)_RESULTS)/2_1_floorplan.odb $$($(1)_RESULTS)/2_2_floorplan_macro.odb
+	$$($(1)_ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
-$(TOP_RESULTS)/4_cts_timing.rpt: $(TOP_RESULTS)/4_cts.odb flow/scripts/report_timing.tcl
-	$(call stage_timing,$<,$(TOP_SDC),$(TOP_TIMING_LIBS),$(TOP_LOOPS),$@,clock_tree,max)
+$$($(1)_RESULTS)/3_3_place_gp.odb $$($(1)_DEF) &: $$($(1)_RESULTS)/2_floorplan.odb $$(TOP_PLACE_SCRIPTS)
+	$$($(1)_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(TOP_RESULTS)/5_1_grt_timing.rpt: $(TOP_RESULTS)/5_1_grt.odb flow/scripts/report_timing.tcl
-	$(call stage_timing,$<,$(TOP_SDC),$(TOP_TIMING_LIBS),$(TOP_LOOPS),$@,global_route,max)
+$$($(1)_RESULTS)/3_place.odb $$($(1)_LEGAL_DEF) &: $$($(1)_RESULTS)/3_3_place_gp.odb tools/scan_enable_tree.tcl flow/scripts/legal_def.tcl tools/top_settings.tcl
+	$$($(1)_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(TOP_RESULTS)/6_final_ss.rpt: $(TOP_RESULTS)/6_final.odb flow/scripts/report_timing.tcl
-	$(call stage_timing,$<,$(TOP_SDC),$(TOP_TIMING_LIBS),$(TOP_LOOPS),$@,extracted,max)
+$$($(1)_RESULTS)/3_3_place_gp_timing.rpt: $$($(1)_RESULTS)/3_3_place_gp.odb flow/scripts/report_timing.tcl
+	$$(call placed_timing,$$<,$$($(1)_SDC),$$($(1)_TIMING_LIBS),$$(TOP_LOOPS),$$@)
 
-$(TOP_RESULTS)/6_final_ff.rpt: $(TOP_RESULTS)/6_final.odb flow/scripts/report_timing.tcl
-	$(call stage_timing,$<,$(TOP_SDC),$(TOP_FAST_LIBS),$(TOP_LOOPS),$@,extracted,min)
+$$($(1)_RESULTS)/3_place_timing.rpt: $$($(1)_RESULTS)/3_place.odb flow/scripts/report_timing.tcl
+	$$(call placed_timing,$$<,$$($(1)_SDC),$$($(1)_TIMING_LIBS),$$(TOP_LOOPS),$$@)
+
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$(TOP_CTS_SCRIPTS) $$($(1)_SDC)
+	$$($(1)_ORFS) do-4_1_cts do-4_cts
+
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb flow/scripts/band_routing.tcl
+	$$($(1)_ORFS) do-5_1_grt
+	$$(call route_overflow,$$($(1)_LOGS)/5_1_grt.log,$$(TOP_OVERFLOW_LIMIT))
+
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb tools/route_eco.tcl
+	$$($(1)_ORFS) do-5_2_route
+	$$(call route_clean,$$($(1)_LOGS)/5_2_route.log)
+	$$($(1)_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+$$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/6_final.v &: $$($(1)_RESULTS)/5_route.odb flow/scripts/upper_layer_rc.tcl
+	$$($(1)_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.def $$($$($(1)_LANE)_RESULTS)/6_final.gds
+	$$($(1)_ORFS) do-gds
+
+$$($(1)_RESULTS)/4_cts_timing.rpt: $$($(1)_RESULTS)/4_cts.odb flow/scripts/report_timing.tcl
+	$$(call stage_timing,$$<,$$($(1)_SDC),$$($(1)_TIMING_LIBS),$$(TOP_LOOPS),$$@,clock_tree,max)
+
+$$($(1)_RESULTS)/5_1_grt_timing.rpt: $$($(1)_RESULTS)/5_1_grt.odb flow/scripts/report_timing.tcl
+	$$(call stage_timing,$$<,$$($(1)_SDC),$$($(1)_TIMING_LIBS),$$(TOP_LOOPS),$$@,global_route,max)
+
+$$($(1)_RESULTS)/6_final_ss.rpt: $$($(1)_RESULTS)/6_final.odb flow/scripts/report_timing.tcl
+	$$(call stage_timing,$$<,$$($(1)_SDC),$$($(1)_TIMING_LIBS),$$(TOP_LOOPS),$$@,extracted,max)
+
+$$($(1)_RESULTS)/6_final_ff.rpt: $$($(1)_RESULTS)/6_final.odb flow/scripts/report_timing.tcl
+	$$(call stage_timing,$$<,$$($(1)_SDC),$$($(1)_FAST_LIBS),$$(TOP_LOOPS),$$@,extracted,min)
+endef
+
+# release 1.0's top on the released lane
+TOP_CONFIG := flow/top/config.mk
+TOP_RESULTS := $(call orfs_results,top,rawenc)
+TOP_LOGS := build/flow/top/logs/asap7/rawenc/base
+TOP_LANE := LANE
+$(eval $(call top_rules,TOP))
+
+# the 1.2 GHz grade's top: release 1.1's RTL on the grade's lane
+GRADE_TOP_CONFIG := flow/top_1g2/config.mk
+GRADE_TOP_RESULTS := build/flow/top_1g2/results/asap7/rawenc/1g2
+GRADE_TOP_LOGS := build/flow/top_1g2/logs/asap7/rawenc/1g2
+GRADE_TOP_LANE := GRADE_LANE
+$(eval $(call top_rules,GRADE_TOP))
 
 # Hand-off views of the top for each release: GDS, the layout tool's
 # abstract, SS and FF Liberty, netlist and SPEF, each Liberty corner in a
-# session of its own. Release 1.0 (TOP) is the base variant and release
-# 1.1 (ECO) the ECO's, and their rules are made at the end of this file.
-# The Makefile finishes the LEF and writes the constraints. What only feeds
-# those steps stays in each release's work folder, and both read the one
-# model SDC.
-RELEASES := TOP ECO
+# session of its own. Release 1.0 (TOP) is the base variant, release 1.1
+# (ECO) the ECO's and the 1.2 GHz grade (GRADE_TOP) its own build, and
+# their rules are made at the end of this file. The Makefile finishes the
+# LEF and writes the constraints. What only feeds those steps stays in each
+# release's work folder. Each release has its model SDC, the level's
+# constraints without the port driver, which would count into every arc;
+# releases 1.0 and 1.1 share theirs.
+RELEASES := TOP ECO GRADE_TOP
 TOP_VIEWS := build/views/rawenc
 TOP_VIEW_WORK := build/views/work
 ECO_VIEWS := build/views/eco/rawenc
 ECO_VIEW_WORK := build/views/eco/work
+GRADE_TOP_VIEWS := build/views/1g2/rawenc
+GRADE_TOP_VIEW_WORK := build/views/1g2/work
 VIEW_MODEL_SDC := $(TOP_VIEW_WORK)/rawenc_model.sdc
+TOP_MODEL_SDC := $(VIEW_MODEL_SDC)
+ECO_MODEL_SDC := $(VIEW_MODEL_SDC)
+GRADE_TOP_MODEL_SDC := $(GRADE_TOP_VIEW_WORK)/rawenc_model.sdc
+ECO_TIMING_LIBS := $(TOP_TIMING_LIBS)
+ECO_FAST_LIBS := $(TOP_FAST_LIBS)
 
 $(VIEW_MODEL_SDC): $(TOP_SDC)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-top_view_inputs = $($(1)_RESULTS)/6_final.odb $(VIEW_MODEL_SDC) flow/scripts/block_views.tcl
-top_view = $(call level_view,$($(1)_RESULTS)/6_final.odb,$(VIEW_MODEL_SDC),rawenc_$(2),$(3),$($(1)_VIEWS)_$(2).lib,$(4))
+$(GRADE_TOP_MODEL_SDC): $(GRADE_TOP_SDC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+top_view_inputs = $($(1)_RESULTS)/6_final.odb $($(1)_MODEL_SDC) flow/scripts/block_views.tcl
+top_view = $(call level_view,$($(1)_RESULTS)/6_final.odb,$($(1)_MODEL_SDC),rawenc_$(2),$(3),$($(1)_VIEWS)_$(2).lib,$(4))
 
 define top_view_rules
 $($(1)_VIEW_WORK)/rawenc_abstract.lef $($(1)_VIEWS)_ss.lib $($(1)_VIEWS).spef &: $(call top_view_inputs,$(1))
 	mkdir -p $($(1)_VIEW_WORK)
-	$$(call top_view,$(1),ss,$$(TOP_TIMING_LIBS),LEF_OUT=$($(1)_VIEW_WORK)/rawenc_abstract.lef SPEF_OUT=$($(1)_VIEWS).spef)
+	$$(call top_view,$(1),ss,$$($(1)_TIMING_LIBS),LEF_OUT=$($(1)_VIEW_WORK)/rawenc_abstract.lef SPEF_OUT=$($(1)_VIEWS).spef)
 
 $($(1)_VIEWS)_ff.lib: $(call top_view_inputs,$(1))
 	mkdir -p $($(1)_VIEW_WORK)
-	$$(call top_view,$(1),ff,$$(TOP_FAST_LIBS),SPEF_OUT=$($(1)_VIEW_WORK)/rawenc_ff.spef)
+	$$(call top_view,$(1),ff,$$($(1)_FAST_LIBS),SPEF_OUT=$($(1)_VIEW_WORK)/rawenc_ff.spef)
 
 $($(1)_VIEWS).v: $($(1)_RESULTS)/6_final.v
 	mkdir -p $$(@D)
@@ -335,16 +382,15 @@ round-trip:
 reset-xcheck:
 	SIM4='$(SIM4)' scripts/reset_xcheck.sh
 
-# flat timing across the hierarchy, of release 1.0's top or of another
-# top's results: $(call flat_timing,LIBS,CHECK,REPORT[,TOP_RESULTS])
-flat_inputs = $(1)/6_final.v $(LANE_RESULTS)/6_final.v $(1)/6_final.spef \
-	$(LANE_RESULTS)/6_final.spef $(TOP_SDC) scripts/flat_timing.tcl
-FLAT_INPUTS := $(call flat_inputs,$(TOP_RESULTS))
+# flat timing across the hierarchy, of a top's and a lane's results:
+# $(call flat_timing,LIBS,CHECK,REPORT[,TOP_RESULTS[,LANE_RESULTS[,SDC]]])
+flat_inputs = $(1)/6_final.v $(2)/6_final.v $(1)/6_final.spef $(2)/6_final.spef $(3) scripts/flat_timing.tcl
+FLAT_INPUTS := $(call flat_inputs,$(TOP_RESULTS),$(LANE_RESULTS),$(TOP_SDC))
 define flat_timing
 	mkdir -p $(dir $(3))
-	LIB_FILES='$(1)' CHECK=$(2) REPORT=$(3) SDC=$(TOP_SDC) \
-	TOP_NETLIST=$(or $(4),$(TOP_RESULTS))/6_final.v LANE_NETLIST=$(LANE_RESULTS)/6_final.v \
-	TOP_SPEF=$(or $(4),$(TOP_RESULTS))/6_final.spef LANE_SPEF=$(LANE_RESULTS)/6_final.spef \
+	LIB_FILES='$(1)' CHECK=$(2) REPORT=$(3) SDC=$(or $(6),$(TOP_SDC)) \
+	TOP_NETLIST=$(or $(4),$(TOP_RESULTS))/6_final.v LANE_NETLIST=$(or $(5),$(LANE_RESULTS))/6_final.v \
+	TOP_SPEF=$(or $(4),$(TOP_RESULTS))/6_final.spef LANE_SPEF=$(or $(5),$(LANE_RESULTS))/6_final.spef \
 	  $(PNR) -exit -threads 4 scripts/flat_timing.tcl > $(3:.rpt=.log) 2>&1 || (tail -20 $(3:.rpt=.log); exit 1)
 	grep -h '^FIGURE' $(3:.rpt=.log)
 endef
@@ -355,11 +401,20 @@ build/flat/flat_ss.rpt: $(FLAT_INPUTS)
 build/flat/flat_ff.rpt: $(FLAT_INPUTS)
 	$(call flat_timing,$(FAST_LIBS) $(SRAM_LIBS),min,$@)
 
-build/flat/eco/flat_ss.rpt: $(call flat_inputs,$(ECO_RESULTS))
+ECO_FLAT_INPUTS := $(call flat_inputs,$(ECO_RESULTS),$(LANE_RESULTS),$(TOP_SDC))
+build/flat/eco/flat_ss.rpt: $(ECO_FLAT_INPUTS)
 	$(call flat_timing,$(SLOW_LIBS) $(SRAM_LIBS),max,$@,$(ECO_RESULTS))
 
-build/flat/eco/flat_ff.rpt: $(call flat_inputs,$(ECO_RESULTS))
+build/flat/eco/flat_ff.rpt: $(ECO_FLAT_INPUTS)
 	$(call flat_timing,$(FAST_LIBS) $(SRAM_LIBS),min,$@,$(ECO_RESULTS))
+
+# the 1.2 GHz grade, at its own period
+GRADE_FLAT_INPUTS := $(call flat_inputs,$(GRADE_TOP_RESULTS),$(GRADE_LANE_RESULTS),$(GRADE_TOP_SDC))
+build/flat/1g2/flat_ss.rpt: $(GRADE_FLAT_INPUTS)
+	$(call flat_timing,$(SLOW_LIBS) $(SRAM_LIBS),max,$@,$(GRADE_TOP_RESULTS),$(GRADE_LANE_RESULTS),$(GRADE_TOP_SDC))
+
+build/flat/1g2/flat_ff.rpt: $(GRADE_FLAT_INPUTS)
+	$(call flat_timing,$(FAST_LIBS) $(SRAM_LIBS),min,$@,$(GRADE_TOP_RESULTS),$(GRADE_LANE_RESULTS),$(GRADE_TOP_SDC))
 
 .PHONY: flat-timing-placed
 flat-timing-placed: $(TOP_DEF) $(LANE_DEF)

@@ -30,7 +30,8 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # The repair's default also pads ends that meet the margin (191 buffers
 # for one short end), so it takes the short ends only.
-repair_timing -hold -hold_margin 8 -hold_missed_only -verbose
+set hold_margin [expr {[info exists ::env(ROUTED_HOLD_MARGIN)] ? $::env(ROUTED_HOLD_MARGIN) : 8}]
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -verbose
 detailed_placement
 
 # The repairs take up the detailed wires of the nets they change

@@ -55,6 +55,11 @@ read_sdc -read_dir /opt/signoff $::env(SDC)
 # instantiated clock gates stay, also those that are always open
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
+# share by which the leakiest Vt twin of a cell counts as larger
+if {[info exists ::env(LEAK_PRICE)]} {
+  set_layout_estimate -figures [list leak_price $::env(LEAK_PRICE)]
+}
+
 synthesize -provable -stages $out/stages
 
 report_results > $out/results.txt
