@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Scale round trip probe on the workload run.
-# Usage: scripts/round_trip.sh [--two-state] [+limit=N] [+segment_slice=N]
+# Usage: [RTL=FILES MODELS=FILES DEFINES=NAMES OUT=DIR] scripts/round_trip.sh [--two-state] [+limit=N] [+segment_slice=N] [+period_ns=T]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -10,9 +10,14 @@ if [ "${1:-}" = "--two-state" ]; then
     shift
 fi
 
-out=build/probe/round_trip
+# RTL, MODELS and DEFINES give another design's sources, as in the reset
+# check.
+out=${OUT:-build/probe/round_trip}
 mkdir -p "$out"
-ls rtl/*.v tb/models/*.v > "$out/files.f"
+ls ${RTL:-rtl/*.v} ${MODELS:-tb/models/*.v} > "$out/files.f"
+for define in ${DEFINES:-}; do
+    echo "+define+$define" >> "$out/files.f"
+done
 echo tests/probe/round_trip_tb.sv >> "$out/files.f"
 
 log="$out/four_state.log"

@@ -10,7 +10,7 @@ module round_trip_tb;
   localparam int SLICE_CAPACITY = 256;
   localparam int TRIP_TIMEOUT = 200;
   localparam longint CYCLE_LIMIT = 200000;
-  localparam real PERIOD_NS = 0.889;
+  real period_ns = 0.889;
   localparam real RING_PHASE_NS = 3.2173;
   localparam real RING_HALF_NS = 5.0;
 
@@ -109,10 +109,12 @@ module round_trip_tb;
 
   // clocks
   initial begin : core_clock
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.889;
     forever begin
-      #(PERIOD_NS / 2.0);
+      #(period_ns / 2.0);
       clk = 1'b1;
-      #(PERIOD_NS / 2.0);
+      #(period_ns / 2.0);
       clk = 1'b0;
     end
   end

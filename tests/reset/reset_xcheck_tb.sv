@@ -11,7 +11,7 @@ module reset_xcheck_tb;
   localparam int RESET_CYCLES = 16;
   localparam int WAIT_LIMIT = 20000;
   localparam int STATUS_READ_LIMIT = 100;
-  localparam real PERIOD_NS = 0.889;
+  real period_ns = 0.889;
   localparam real RING_PHASE_NS = 3.2173;
   localparam real RING_HALF_NS = 5.0;
 
@@ -111,10 +111,12 @@ module reset_xcheck_tb;
 
   // clocks
   initial begin : core_clock
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.889;
     forever begin
-      #(PERIOD_NS / 2.0);
+      #(period_ns / 2.0);
       clk = 1'b1;
-      #(PERIOD_NS / 2.0);
+      #(period_ns / 2.0);
       clk = 1'b0;
     end
   end
@@ -173,11 +175,23 @@ module reset_xcheck_tb;
     end
   end
 
+  realtime ring_time = -1.0;
+
   task automatic ring_wait();
     @(negedge ring_clk);
+    ring_time = $realtime;
+  endtask
+
+  // A ring sequence that starts from the core side waits for a falling
+  // ring edge first. Started while ring_clk is high, its first bit would
+  // be replaced before any rising edge took it.
+  task automatic ring_align();
+    if ($realtime != ring_time)
+      ring_wait();
   endtask
 
   task automatic shift_image(input int index);
+    ring_align();
     for (int n = 0; n < CONFIG_BITS; n++) begin
       ring_shift = 1'b1;
       ring_si = ring_images[index][n];
@@ -191,6 +205,7 @@ module reset_xcheck_tb;
   endtask
 
   task automatic read_status(output logic [STATUS_BITS-1:0] status);
+    ring_align();
     ring_capture = 1'b1;
     ring_wait();
     ring_capture = 1'b0;
