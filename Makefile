@@ -10,6 +10,10 @@ LANE_SDC := constraints/rawenc_lane_func.sdc
 LANE_NETLIST := build/synth/lane/rawenc_lane.v
 LANE_UNITS_NETLIST := build/synth/lane_units/rawenc_lane.v
 
+# the 1.2 GHz grade's lane, from the same RTL
+GRADE_LANE_SDC := constraints/rawenc_lane_1g2_func.sdc
+GRADE_LANE_NETLIST := build/synth/lane_1g2/rawenc_lane.v
+
 # top, with the lane as a black box
 TOP_RTL := $(filter-out $(LANE_UNITS:%=rtl/lane_%.v),$(sort $(wildcard rtl/*.v)))
 TOP_SDC := constraints/rawenc_func.sdc
@@ -27,6 +31,11 @@ ECO_TOP_RTL := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(TOP_RTL))
 ECO_DESIGN := build/eco/design.json
 ECO_NETLIST := build/synth/top_eco/rawenc.v
 ECO_RESULTS := build/flow/top/results/asap7/rawenc/eco
+
+# The 1.2 GHz grade's top: release 1.1's patched RTL, laid out anew
+GRADE_TOP_SDC := constraints/rawenc_1g2_func.sdc
+GRADE_TOP_NETLIST := build/synth/top_1g2/rawenc.v
+GRADE_TOP_RTL = $(ECO_TOP_RTL)
 
 include tools/flow.mk
 
@@ -54,6 +63,11 @@ route-lane: $(LANE_RESULTS)/5_1_grt_timing.rpt $(LANE_RESULTS)/5_route.odb
 gds-lane: $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final_ss.rpt $(LANE_RESULTS)/6_final_ff.rpt
 lane: gds-lane $(LANE_VIEWS)
 
+# the 1.2 GHz grade: its lane with the views for its top, and its top
+.PHONY: lane-1g2 top-1g2
+lane-1g2: $(GRADE_LANE_RESULTS)/6_final.gds $(GRADE_LANE_RESULTS)/6_final_ss.rpt $(GRADE_LANE_RESULTS)/6_final_ff.rpt $(GRADE_LANE_VIEWS)
+top-1g2: $(GRADE_TOP_RESULTS)/6_final.gds $(GRADE_TOP_RESULTS)/6_final_ss.rpt $(GRADE_TOP_RESULTS)/6_final_ff.rpt
+
 cts-top: $(TOP_RESULTS)/4_cts_timing.rpt
 route-top: $(TOP_RESULTS)/5_1_grt_timing.rpt $(TOP_RESULTS)/5_route.odb
 gds-top: $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final_ss.rpt $(TOP_RESULTS)/6_final_ff.rpt
@@ -69,27 +83,39 @@ eco: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final_ss.rpt $(ECO_RESULTS)/6_f
 # release 1.1 (ECO) in build/views/eco, and its variables carry its prefix.
 TOP_VIEW_CHECK := build/check/views
 ECO_VIEW_CHECK := build/check/views/eco
+GRADE_TOP_VIEW_CHECK := build/check/views/1g2
 
-LANE_HANDOFF := build/views/rawenc_lane.v build/views/rawenc_lane.spef
+# The tiles, constraints and flow settings of each release. The grade has
+# its own lane, whose netlist and extraction go beside its views.
+TOP_LANE_VIEWS_DIR := $(LANE_ABSTRACT)
+ECO_LANE_VIEWS_DIR := $(LANE_ABSTRACT)
+GRADE_TOP_LANE_VIEWS_DIR := $(GRADE_LANE_ABSTRACT)
+TOP_SDC_STEM := constraints/rawenc
+ECO_SDC_STEM := constraints/rawenc
+GRADE_TOP_SDC_STEM := constraints/rawenc_1g2
+ECO_CONFIG := $(TOP_CONFIG)
+TOP_LANE_BUILD := LANE
+ECO_LANE_BUILD := LANE
+GRADE_TOP_LANE_BUILD := GRADE_LANE
+
+lane_handoff = $($(1)_LANE_VIEWS_DIR)/rawenc_lane.v $($(1)_LANE_VIEWS_DIR)/rawenc_lane.spef
+lane_views = $($($(1)_LANE_BUILD)_VIEWS)
 handoff = $(foreach view,.gds .lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc,$($(1)_VIEWS)$(view))
-views: $(LANE_VIEWS) $(LANE_HANDOFF) $(foreach release,$(RELEASES),$(call handoff,$(release))) views-check
+views: $(foreach release,$(RELEASES),$(call lane_views,$(release)) $(call lane_handoff,$(release)) $(call handoff,$(release))) views-check
 
-build/views/rawenc_lane.v: $(LANE_RESULTS)/6_final.v
-	cp $< $@
+# each lane's netlist, and the extraction that its SS view was written from
+$(foreach lane,LANE GRADE_LANE,$(eval $($(lane)_ABSTRACT)/rawenc_lane.v: $($(lane)_RESULTS)/6_final.v ; cp $$< $$@))
+$(foreach lane,LANE GRADE_LANE,$(eval $($(lane)_ABSTRACT)/rawenc_lane.spef: $($(lane)_ABSTRACT)/rawenc_lane_ss.lib ; cp $($(lane)_ABSTRACT)/rawenc_lane_ss.spef $$@))
 
-# the extraction that the lane's SS view was written from
-build/views/rawenc_lane.spef: $(LANE_ABSTRACT)/rawenc_lane_ss.lib
-	cp $(LANE_ABSTRACT)/rawenc_lane_ss.spef $@
-
-VIEW_LEFS := $(CELL_LEFS) $(SRAM_LEFS) $(LANE_ABSTRACT)/rawenc_lane.lef
-view_network = $($(1)_VIEWS).v $($(1)_VIEWS).spef $(LANE_VIEWS)
+view_lefs = $(CELL_LEFS) $(SRAM_LEFS) $($(1)_LANE_VIEWS_DIR)/rawenc_lane.lef
+view_network = $($(1)_VIEWS).v $($(1)_VIEWS).spef $(call lane_views,$(1))
 
 # Read-back of a release's views: the timer on the hand-off netlist,
 # Liberty, SPEF and func constraints, setup at SS and hold at FF.
 # $(call views_timing,RELEASE,LIBS,CHECK,LOG)
 define views_timing
 	mkdir -p $(dir $(4))
-	LEF_FILES='$(VIEW_LEFS)' LIB_FILES='$(2)' CHECK=$(3) NETLIST=$($(1)_VIEWS).v SPEF=$($(1)_VIEWS).spef SDC=$($(1)_VIEWS)_func.sdc \
+	LEF_FILES='$(call view_lefs,$(1))' LIB_FILES='$(2)' CHECK=$(3) NETLIST=$($(1)_VIEWS).v SPEF=$($(1)_VIEWS).spef SDC=$($(1)_VIEWS)_func.sdc \
 	  openroad -exit -no_splash -threads $(THREADS) scripts/views_timing.tcl > $(4).tmp 2>&1 || (tail -20 $(4).tmp; exit 1)
 	mv $(4).tmp $(4)
 endef
@@ -102,30 +128,30 @@ define handoff_rules
 $($(1)_VIEWS).lef: $($(1)_VIEW_WORK)/rawenc_abstract.lef scripts/abstract_lef.py
 	python3 scripts/abstract_lef.py $$< $$@
 
-$($(1)_VIEWS)_func.sdc $($(1)_VIEWS)_shift.sdc: $($(1)_VIEWS)_%.sdc: constraints/rawenc_%.sdc $(call view_network,$(1)) scripts/handoff_sdc.tcl
-	LEF_FILES='$$(VIEW_LEFS)' SLOW_LIB_FILES='$$(TOP_TIMING_LIBS)' FAST_LIB_FILES='$$(TOP_FAST_LIBS)' \
+$($(1)_VIEWS)_func.sdc $($(1)_VIEWS)_shift.sdc: $($(1)_VIEWS)_%.sdc: $($(1)_SDC_STEM)_%.sdc $(call view_network,$(1)) scripts/handoff_sdc.tcl
+	LEF_FILES='$$(call view_lefs,$(1))' SLOW_LIB_FILES='$$($(1)_TIMING_LIBS)' FAST_LIB_FILES='$$($(1)_FAST_LIBS)' \
 	NETLIST=$($(1)_VIEWS).v SPEF=$($(1)_VIEWS).spef SDC=$$< OUT=$$@ \
 	  openroad -exit -no_splash -threads $$(THREADS) scripts/handoff_sdc.tcl > $$(@:.sdc=.log) 2>&1 || (tail -20 $$(@:.sdc=.log); exit 1)
 	grep -h '^FIGURE' $$(@:.sdc=.log)
 
 $($(1)_VIEW_CHECK)/timing_ss.log: $($(1)_VIEWS)_func.sdc $(call view_network,$(1)) scripts/views_timing.tcl
-	$$(call views_timing,$(1),$$(TOP_TIMING_LIBS),max,$$@)
+	$$(call views_timing,$(1),$$($(1)_TIMING_LIBS),max,$$@)
 
 $($(1)_VIEW_CHECK)/timing_ff.log: $($(1)_VIEWS)_func.sdc $(call view_network,$(1)) scripts/views_timing.tcl
-	$$(call views_timing,$(1),$$(TOP_FAST_LIBS),min,$$@)
+	$$(call views_timing,$(1),$$($(1)_FAST_LIBS),min,$$@)
 endef
 
 $(foreach release,$(RELEASES),$(eval $(call handoff_rules,$(release))))
 
 # The check script holds a release's views to its flow's final reports,
-# the netlist, the GDS and the pin plan. The lane's views are shared.
-view_check_inputs = $(LANE_VIEWS) $(LANE_HANDOFF) $(call handoff,$(1)) \
+# the netlist, the GDS and the pin plan.
+view_check_inputs = $(call lane_views,$(1)) $(call lane_handoff,$(1)) $(call handoff,$(1)) \
 	$($(1)_VIEW_CHECK)/timing_ss.log $($(1)_VIEW_CHECK)/timing_ff.log \
 	$($(1)_RESULTS)/6_final_ss.rpt $($(1)_RESULTS)/6_final_ff.rpt scripts/views_check.py
-views_check = python3 scripts/views_check.py --views $(patsubst %/rawenc,%,$($(1)_VIEWS)) --lane-views $(LANE_ABSTRACT) \
+views_check = python3 scripts/views_check.py --views $(patsubst %/rawenc,%,$($(1)_VIEWS)) --lane-views $($(1)_LANE_VIEWS_DIR) \
 	--flow-ss $($(1)_RESULTS)/6_final_ss.rpt --flow-ff $($(1)_RESULTS)/6_final_ff.rpt \
 	--timing-ss $($(1)_VIEW_CHECK)/timing_ss.log --timing-ff $($(1)_VIEW_CHECK)/timing_ff.log \
-	--config flow/top/config.mk --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt
+	--config $($(1)_CONFIG) --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # Every release is checked even after one has failed.
 views-check: $(foreach release,$(RELEASES),$(call view_check_inputs,$(release)))
@@ -156,6 +182,26 @@ $(ECO_DESIGN): design.json $(ECO_RTL_DIR)/.patched
 	  -e 's#^\( *\)"top": "rawenc_tb",#&\n\1"defines": ["SRAM_CLOCK_CHECK"],#' $< > $@
 
 eco-rtl: $(ECO_DESIGN)
+
+# The 1.2 GHz grade's design files: release 1.1's at 833 ps, so that the
+# bench runs the workload at the grade's clock. The lane's bench reads
+# release 1.1's top and SRAM models with the clock gate check.
+GRADE_PERIOD_NS := 0.833
+GRADE_LANE_DESIGN := build/1g2/rawenc_lane.json
+GRADE_DESIGN := build/1g2/design.json
+
+$(GRADE_LANE_DESIGN): designs/rawenc_lane.json $(ECO_RTL_DIR)/.patched scripts/grade_design.py Makefile
+	mkdir -p $(@D)
+	python3 scripts/grade_design.py $< $@ --period-ns $(GRADE_PERIOD_NS) --bench-rtl $(ECO_RTL_DIR) \
+	  --models eco/models --define SRAM_CLOCK_CHECK --flow-config $(GRADE_LANE_CONFIG) --flow-sdc $(GRADE_LANE_SDC)
+
+$(GRADE_DESIGN): $(ECO_DESIGN) scripts/grade_design.py Makefile
+	mkdir -p $(@D)
+	python3 scripts/grade_design.py $< $@ --period-ns $(GRADE_PERIOD_NS) \
+	  --flow-config $(GRADE_TOP_CONFIG) --flow-sdc $(GRADE_TOP_SDC)
+
+.PHONY: grade-rtl
+grade-rtl: $(GRADE_LANE_DESIGN) $(GRADE_DESIGN)
 
 # Two copies of the patched RTL with a broken SRAM clock gate, which the
 # SRAM models must refuse: the gate enable tied high, and the enable one
@@ -233,17 +279,21 @@ eco-check-test-mode: build/eco/test_mode/model/bench build/eco/test_mode_bad/mod
 	grep -m1 'u_macro: macro clock edge without an access' build/eco/test_mode_bad/run.log
 
 # Both levels from a clean checkout to GDS, then release 1.1's ECO on the
-# top, sign-off of each, lane first, and the project's own checks. Every
-# step runs, and the target fails if any of them failed.
-# SIGNOFF_FLAGS=--release runs the release bars.
+# top and the 1.2 GHz grade's lane and top, sign-off of each, lanes before
+# their tops, and the project's own checks. Every step runs, and the
+# target fails if any of them failed. SIGNOFF_FLAGS=--release runs the
+# release bars.
 SIGNOFF_FLAGS ?=
-signoff: lane top eco eco-rtl
+signoff: lane top eco eco-rtl lane-1g2 top-1g2 grade-rtl
 	status=0; \
 	signoff run signoff/rawenc_lane.toml $(SIGNOFF_FLAGS) -j 8 --out build/signoff/rawenc_lane || status=1; \
 	signoff run signoff/rawenc.toml $(SIGNOFF_FLAGS) -j 8 --out build/signoff/rawenc || status=1; \
 	signoff run signoff/rawenc_eco.toml $(SIGNOFF_FLAGS) -j 8 --out build/signoff/rawenc_eco || status=1; \
+	signoff run signoff/rawenc_lane_1g2.toml $(SIGNOFF_FLAGS) -j 8 --out build/signoff/rawenc_lane_1g2 || status=1; \
+	signoff run signoff/rawenc_1g2.toml $(SIGNOFF_FLAGS) -j 8 --out build/signoff/rawenc_1g2 || status=1; \
 	$(MAKE) --no-print-directory round-trip reset-xcheck flat-timing vt-share scan-shift-lane scan-shift-top || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck-eco flat-timing-eco vt-share-eco scan-shift-eco || status=1; \
+	$(MAKE) --no-print-directory checks-1g2 || status=1; \
 	exit $$status
 
 # own checks on the final netlists
@@ -278,6 +328,50 @@ vt-share-eco: $(ECO_RESULTS)/6_final.v
 # holds rst_n high, so the check never arms here.
 scan-shift-eco: $(ECO_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.v
 	OUT=build/scan/eco SRAM_MODELS='eco/models/fakeram*.v' SIM_DEFINES=-DSRAM_CLOCK_CHECK $(scan_shift) top $^
+
+# The same checks on the 1.2 GHz grade: its netlists, flat timing at
+# 833 ps, and release 1.1's RTL with the SRAM models that check the clock
+# gates, its benches at 833 ps.
+.PHONY: checks-1g2 flat-timing-1g2 vt-share-1g2 scan-shift-lane-1g2 scan-shift-1g2 reset-xcheck-1g2 round-trip-1g2
+.PHONY: check-floorplan-lane-1g2 check-floorplan-top-1g2 edge-grid edge-grid-bad
+checks-1g2: flat-timing-1g2 vt-share-1g2 scan-shift-lane-1g2 scan-shift-1g2 reset-xcheck-1g2 round-trip-1g2 \
+	check-floorplan-lane-1g2 check-floorplan-top-1g2 edge-grid
+
+flat-timing-1g2: build/flat/1g2/flat_ss.rpt build/flat/1g2/flat_ff.rpt
+
+vt-share-1g2: $(GRADE_LANE_RESULTS)/6_final.v $(GRADE_TOP_RESULTS)/6_final.v
+	tclsh scripts/vt_share.tcl $(GRADE_LANE_RESULTS)/6_final.v
+	tclsh scripts/vt_share.tcl $(GRADE_TOP_RESULTS)/6_final.v
+
+scan-shift-lane-1g2: $(GRADE_LANE_RESULTS)/6_final.v
+	OUT=build/scan/1g2_lane $(scan_shift) lane $<
+
+scan-shift-1g2: $(GRADE_TOP_RESULTS)/6_final.v $(GRADE_LANE_RESULTS)/6_final.v
+	OUT=build/scan/1g2 SRAM_MODELS='eco/models/fakeram*.v' SIM_DEFINES=-DSRAM_CLOCK_CHECK $(scan_shift) top $^
+
+GRADE_SOURCES = RTL='$(ECO_RTL_DIR)/*.v' MODELS='tb/models/ICGx1_ASAP7_75t_L.v eco/models/*.v' DEFINES=SRAM_CLOCK_CHECK
+
+reset-xcheck-1g2: $(ECO_RTL_DIR)/.patched
+	$(GRADE_SOURCES) OUT=build/probe/reset_xcheck_1g2 SIM4='$(SIM4)' scripts/reset_xcheck.sh +period_ns=$(GRADE_PERIOD_NS)
+
+round-trip-1g2: $(ECO_RTL_DIR)/.patched
+	$(GRADE_SOURCES) OUT=build/probe/round_trip_1g2 SIM4='$(SIM4)' scripts/round_trip.sh +period_ns=$(GRADE_PERIOD_NS)
+	$(GRADE_SOURCES) OUT=build/probe/round_trip_1g2 VERILATOR='$(VERILATOR)' scripts/round_trip.sh --two-state +period_ns=$(GRADE_PERIOD_NS)
+
+check-floorplan-lane-1g2: $(GRADE_LANE_DEF)
+	$(call check_floorplan,lane,$(GRADE_LANE_DEF),$(CELL_LEFS),$(GRADE_LANE_CONFIG))
+
+check-floorplan-top-1g2: $(GRADE_TOP_LEGAL_DEF)
+	$(call check_floorplan,top,$(GRADE_TOP_LEGAL_DEF),$(CELL_LEFS) $(SRAM_LEFS) $(GRADE_LANE_ABSTRACT)/rawenc_lane.lef,$(GRADE_TOP_CONFIG))
+
+# The testbench's ring_clk must never toggle on a clk edge, at the grade's
+# period as at the releases'. A ring phase on the clk grid must fail.
+edge-grid:
+	python3 scripts/edge_grid.py tb/rawenc_tb.sv --period-ns 0.889
+	python3 scripts/edge_grid.py tb/rawenc_tb.sv --period-ns $(GRADE_PERIOD_NS)
+
+edge-grid-bad:
+	! python3 scripts/edge_grid.py tb/rawenc_tb.sv --period-ns $(GRADE_PERIOD_NS) --ring-phase-ns 3.332
 
 # a copy of the placed lane with one scan input tied low, which must fail
 scan-shift-bad: $(LANE_DEF)
@@ -336,7 +430,7 @@ excerpts:
 	python3 scripts/excerpts.py rawenc_eco $(ECO_RESULTS) build/flow/top build/signoff/rawenc_eco > build/excerpts/rawenc_eco.txt
 
 # floorplan and scan targets of a placed level
-check_floorplan = LEVEL=$(1) DEF=$(2) CONFIG=flow/$(1)/config.mk LEF_FILES='$(3)' \
+check_floorplan = LEVEL=$(1) DEF=$(2) CONFIG=$(or $(4),flow/$(1)/config.mk) LEF_FILES='$(3)' \
 	openroad -exit -no_splash -threads 1 scripts/check_floorplan.tcl
 
 check-floorplan-lane: $(LANE_DEF)
@@ -375,6 +469,19 @@ early-top: $(TOP_DEF) $(LANE_VIEWS)
 early-eco: $(ECO_NETLIST) $(ECO_DESIGN) $(LANE_VIEWS)
 	signoff run signoff/rawenc_eco.toml --early $(ECO_NETLIST) -j 6
 
+# The 1.2 GHz grade: its lane placed at 833 ps with its checks and early
+# run, and its top placed on its lane's views with its early run.
+.PHONY: ci-flow-1g2 ci-top-flow-1g2 early-lane-1g2 early-top-1g2
+ci-flow-1g2: $(GRADE_LANE_RESULTS)/3_3_place_gp_timing.rpt check-floorplan-lane-1g2 early-lane-1g2
+
+ci-top-flow-1g2: check-floorplan-top-1g2 early-top-1g2
+
+early-lane-1g2: $(GRADE_LANE_DEF) $(GRADE_LANE_DESIGN)
+	signoff run signoff/rawenc_lane_1g2.toml --early $(GRADE_LANE_DEF) -j 6 --out build/signoff/rawenc_lane_1g2.early
+
+early-top-1g2: $(GRADE_TOP_DEF) $(GRADE_DESIGN) $(GRADE_LANE_VIEWS)
+	signoff run signoff/rawenc_1g2.toml --early $(GRADE_TOP_DEF) -j 6 --out build/signoff/rawenc_1g2.early
+
 # sign-off groups on the sources, coverage at 90% of lines and branches
 .PHONY: ci-groups-lane ci-groups-top ci-groups-eco model-selftest
 ci-groups-lane:
@@ -386,6 +493,12 @@ ci-groups-top:
 ci-groups-eco: $(ECO_DESIGN)
 	signoff run signoff/rawenc_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_eco
 
+# the grade's lock and design files; its RTL and benches are release 1.1's
+.PHONY: ci-groups-1g2
+ci-groups-1g2: $(GRADE_LANE_DESIGN) $(GRADE_DESIGN)
+	signoff run signoff/rawenc_lane_1g2.toml --only lock,design -j 2 --out build/signoff/ci_lane_1g2
+	signoff run signoff/rawenc_1g2.toml --only lock,design -j 2 --out build/signoff/ci_1g2
+
 model-selftest:
 	python3 model/rawenc_model.py --selftest
 
@@ -396,7 +509,7 @@ model-selftest:
 # step at a time, and every step runs even after one has failed.
 CI_JOBS := 6
 CI_STEPS := ci-groups-top ci-groups-eco ci-flow ci-top-flow early-eco ci-groups-lane model-selftest round-trip reset-xcheck \
-	eco-check-bad eco-check-test-mode check-floorplan-bad
+	eco-check-bad eco-check-test-mode check-floorplan-bad ci-groups-1g2 ci-flow-1g2 ci-top-flow-1g2 edge-grid edge-grid-bad
 
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target --keep-going $(CI_STEPS)

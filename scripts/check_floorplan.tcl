@@ -9,15 +9,21 @@ proc fail {text} {
 }
 proc pass {text} { puts "ok: $text" }
 
-# flow settings, from the level's config.mk
+# flow settings, from the level's config.mk and the files it includes
 set settings {}
-set config [open $::env(CONFIG)]
-foreach line [split [read $config] \n] {
-  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+proc read_settings {path} {
+  global settings
+  set config [open $path]
+  foreach line [split [read $config] \n] {
+    if {[regexp {^\s*include\s+(\S+)\s*$} $line -> included]} {
+      read_settings $included
+    } elseif {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
   }
+  close $config
 }
-close $config
+read_settings $::env(CONFIG)
 proc setting {name} {
   global settings
   if {![dict exists $settings $name]} { fail "the flow sets no $name"; return "" }

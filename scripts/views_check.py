@@ -148,10 +148,14 @@ def plan_for(name):
 
 
 def config_settings(path):
+    """A flow configuration's exported settings, with those of the files it includes."""
     settings = {}
     text = read(path) or ""
-    for name, value in re.findall(r"^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", text, re.M):
-        settings[name] = value
+    for included, name, value in re.findall(r"^\s*(?:include\s+(\S+)|export\s+(\w+)\s*\??=\s*(.*?))\s*$", text, re.M):
+        if included:
+            settings.update(config_settings(included))
+        else:
+            settings[name] = value
     return settings
 
 

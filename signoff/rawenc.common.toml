@@ -1,18 +1,4 @@
-# Settings of the top that release 1.0 and release 1.1 share
-
-[[mode]]
-name = "func"
-sdc = ["constraints/rawenc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/rawenc_shift.sdc"]
-
-[[macro]]
-name = "rawenc_lane"
-lef = "build/views/rawenc_lane.lef"
-gds = "build/flow/lane/results/asap7/rawenc_lane/base/6_final.gds"
-lib = { slow = "build/views/rawenc_lane_ss.lib", typical = "build/views/rawenc_lane_tt.lib", fast = "build/views/rawenc_lane_ff.lib" }
+# Settings of the top that every release and grade share
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,4 +1,4 @@
-include = ["signoff/rawenc_eco.limits.toml", "signoff/rawenc.feeds.toml", "signoff/rawenc.common.toml"]
+include = ["signoff/rawenc_eco.limits.toml", "signoff/rawenc.feeds.toml", "signoff/rawenc.889.toml", "signoff/rawenc.common.toml"]
 design = "build/eco/design.json"
 patience = 4
 

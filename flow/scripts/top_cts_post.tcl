@@ -52,8 +52,16 @@ proc nearest {nets px py dbu} {
 # buffer beside the pin drives the SRAM alone.
 set far 20.0
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-foreach name $::sram_clocks {
-  set pin [[$block findInst $name] findITerm clk]
+foreach sram_clock $::sram_clocks {
+  lassign $sram_clock name pin_name
+  set inst [$block findInst $name]
+
+  # A gate from synthesis has the smallest size, too weak for the
+  # SRAM's 25 fF clock pin.
+  if {$pin_name eq "CLK" && [info exists ::env(SRAM_GATE_MASTER)]} {
+    $inst swapMaster [[ord::get_db] findMaster $::env(SRAM_GATE_MASTER)]
+  }
+  set pin [$inst findITerm $pin_name]
   set box [$pin getBBox]
   set px [expr {([$box xMin] + [$box xMax]) / 2}]
   set py [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -70,7 +78,7 @@ foreach name $::sram_clocks {
   } else {
     $pin connect $net
   }
-  puts [format "top_cts_post: %s/clk on %s, %.1f um from its driver%s" $name [$net getName] $distance \
+  puts [format "top_cts_post: %s/%s on %s, %.1f um from its driver%s" $name $pin_name [$net getName] $distance \
     [expr {$distance > $far ? ", through a buffer" : ""}]]
 }
 global_connect

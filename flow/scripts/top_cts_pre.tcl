@@ -5,16 +5,25 @@ source [file join [file dirname [info script]] clock_wires.tcl]
 # The tree builder would put the SRAMs on the tiles' macro tree, which
 # clocks them well before the registers that read and write them. Their
 # clock pins are taken off here and joined to the register tree after it
-# is built.
+# is built. Where a clock gate drives an SRAM alone, the gate's clock pin
+# is taken off instead, and the gate stays with its SRAM.
 set ::sram_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] || ![string match fakeram* [$master getName]]} continue
   set pin [$inst findITerm clk]
-  if {[$pin getNet] eq "NULL"} {
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
     utl::error FLW 930 "top_cts_pre: [$inst getName]/clk is on no net"
   }
-  lappend ::sram_clocks [$inst getName]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    if {[llength [$net getITerms]] != 2} {
+      utl::error FLW 932 "top_cts_pre: the clock gate of [$inst getName] drives other pins too"
+    }
+    set pin [[$driver getInst] findITerm CLK]
+  }
+  lappend ::sram_clocks [list [[$pin getInst] getName] [[$pin getMTerm] getName]]
   $pin disconnect
 }
 puts "top_cts_pre: [llength $::sram_clocks] SRAM clock pins taken off the tree"
