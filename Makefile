@@ -95,6 +95,9 @@ ECO_SDC_STEM := constraints/rawenc
 GRADE_TOP_SDC_STEM := constraints/rawenc_1g2
 ECO_CONFIG := $(TOP_CONFIG)
 TOP_LANE_BUILD := LANE
+TOP_PERIOD_PS := 889
+ECO_PERIOD_PS := 889
+GRADE_TOP_PERIOD_PS := 833
 ECO_LANE_BUILD := LANE
 GRADE_TOP_LANE_BUILD := GRADE_LANE
 
@@ -151,7 +154,7 @@ view_check_inputs = $(call lane_views,$(1)) $(call lane_handoff,$(1)) $(call han
 views_check = python3 scripts/views_check.py --views $(patsubst %/rawenc,%,$($(1)_VIEWS)) --lane-views $($(1)_LANE_VIEWS_DIR) \
 	--flow-ss $($(1)_RESULTS)/6_final_ss.rpt --flow-ff $($(1)_RESULTS)/6_final_ff.rpt \
 	--timing-ss $($(1)_VIEW_CHECK)/timing_ss.log --timing-ff $($(1)_VIEW_CHECK)/timing_ff.log \
-	--config $($(1)_CONFIG) --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt
+	--config $($(1)_CONFIG) --period-ps $($(1)_PERIOD_PS) --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # Every release is checked even after one has failed.
 views-check: $(foreach release,$(RELEASES),$(call view_check_inputs,$(release)))

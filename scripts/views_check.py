@@ -339,6 +339,7 @@ def main():
     parser.add_argument("--timing-ss", required=True)
     parser.add_argument("--timing-ff", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--period-ps", type=float, default=889, help="clk's period in func mode")
     parser.add_argument("--layer-map", required=True)
     args = parser.parse_args()
     views = os.path.normpath(args.views)
@@ -364,7 +365,7 @@ def main():
     for name, design in (("rawenc.spef", "rawenc"), ("rawenc_lane.spef", "rawenc_lane")):
         if not re.search(rf'^\*DESIGN "{design}"', texts[name], re.M):
             fail(f"{name} is not the parasitics of {design}")
-    for mode, period in (("func", 889), ("shift", 10000)):
+    for mode, period in (("func", args.period_ps), ("shift", 10000)):
         text = texts[f"rawenc_{mode}.sdc"]
         for clock, want in (("clk", period), ("ring_clk", 10000)):
             match = re.search(rf"^create_clock -name {clock} -period ([\d.]+)", text, re.M)
