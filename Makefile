@@ -249,6 +249,56 @@ views-diff: $(TOP_VIEWS)_ss.lib $(TOP_VIEWS)_ff.lib $(ECO_VIEWS)_ss.lib $(ECO_VI
 sram-power:
 	python3 scripts/sram_power.py build/signoff/rawenc/activity/activity.tcl build/signoff/rawenc/power/instances.tsv
 
+# The 833 ps grade's power, predicted from release 1.1's sign-off runs. The
+# SRAM views give their bus pins (addr_in, wd_in) energy at bus level, which
+# the timer in the power check drops. A timer session on the run's own
+# inputs gives each SRAM's power with the run's views and with copies that
+# carry the same energy on every bit, each with the bus pins toggling and
+# held still, and the prediction adds the difference.
+POWER_RUN ?= build/signoff/rawenc_eco
+LANE_POWER_RUN ?= build/signoff/rawenc_lane
+GRADE_POWER_GOAL_MW ?= 153.6
+LANE_SLVT_PCT ?= 25
+TOP_SLVT_PCT ?= 10
+PIN_POWER := build/power/$(notdir $(POWER_RUN))
+
+# the run keeps its own copies of the macro views beside its power script
+POWER_RUN_VIEWS = $(wildcard $(POWER_RUN)/power/*.lib)
+
+$(PIN_POWER)/views/.made: scripts/sram_bit_views.py $(POWER_RUN)/report.json
+	python3 scripts/sram_bit_views.py $(@D) $(POWER_RUN_VIEWS)
+	touch $@
+
+# $(call pin_power,VIEWS,TABLE)
+define pin_power
+	mkdir -p $(dir $(2))
+	RUN=$(POWER_RUN) LIB_FILES='$(TYPICAL_LIBS)' MACRO_LIBS="$(1)" OUT=$(2) \
+	  openroad -exit -no_splash -no_init -threads 4 scripts/sram_pin_power.tcl > $(2:.tsv=.log) 2>&1 || (tail -20 $(2:.tsv=.log); exit 1)
+	grep -q '^sram_pin_power: ' $(2:.tsv=.log) || (tail -20 $(2:.tsv=.log); exit 1)
+endef
+
+$(PIN_POWER)/pins_run.tsv: scripts/sram_pin_power.tcl $(POWER_RUN)/report.json
+	$(call pin_power,$(POWER_RUN_VIEWS),$@)
+
+$(PIN_POWER)/pins_bits.tsv: scripts/sram_pin_power.tcl $(PIN_POWER)/views/.made
+	$(call pin_power,$$(echo $(PIN_POWER)/views/*.lib),$@)
+
+.PHONY: sram-pin-power power-predict power-predict-bad
+sram-pin-power: $(PIN_POWER)/pins_run.tsv $(PIN_POWER)/pins_bits.tsv
+	tail -n 1 $(PIN_POWER)/pins_run.log $(PIN_POWER)/pins_bits.log
+
+power_predict = python3 scripts/power_predict.py --top-run $(POWER_RUN) --lane-run $(LANE_POWER_RUN) \
+	--cell-libs $(TYPICAL_LIBS) --sram-lib $(SRAM_LIBS) --period-ns $(GRADE_PERIOD_NS) --goal-mw $(GRADE_POWER_GOAL_MW) \
+	--lane-slvt $(LANE_SLVT_PCT) --top-slvt $(TOP_SLVT_PCT) --pins-run $(PIN_POWER)/pins_run.tsv
+
+power-predict: sram-pin-power
+	$(power_predict) --pins-bits $(PIN_POWER)/pins_bits.tsv
+
+# With the run's own table in place of the per-bit one, no bus-pin energy
+# appears in the timer, and the check against the views must fail.
+power-predict-bad: $(PIN_POWER)/pins_run.tsv
+	! $(power_predict) --pins-bits $(PIN_POWER)/pins_run.tsv
+
 # The check must stay silent while test_mode opens the gates. A bench arms
 # it in reset and then holds test_mode high while no SRAM is accessed, and
 # a copy of the models without the hold-off must fail that bench.

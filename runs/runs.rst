@@ -30,6 +30,7 @@ top-eco-2       rawenc       sign-off    +62.7    0      +3.0      0 (3)       0
 release-1.1     all three    release     +29.6,   0      +9.6,     0, 3, 0     0       5,552,
                                          +62.6,          +5.3,                         5,668,
                                          +62.7           +3.0                          5,671
+power-1g2       both         prediction  n/a      n/a    n/a       n/a         n/a     n/a
 flat-2          both         flat        +24.3    0      +6.9      n/a         n/a     n/a
 flat-1          both         flat        +24.3    0      +4.1      n/a         n/a     n/a
 ==============  ===========  ==========  =======  =====  ========  ==========  ======  ===========

@@ -417,9 +417,10 @@ def sram_rows(args, activity, instances, run_ns, span):
             fail(f"{instance}: ce_in and we_in give {reads} reads and {writes} writes")
 
         # Internal power is split into the clock's and the other pins'. The
-        # power tool charges nothing for the energy that the views give on
-        # their bus pins (addr_in, wd_in), so bus groups are left out here as
-        # well, and the table's figure is matched below.
+        # views give their bus pins' energy (addr_in, wd_in) in groups at bus
+        # level, which the timer in the power check drops, so bus groups are
+        # left out here as well, and the table's figure is matched below.
+        # scripts/power_predict.py adds that energy back.
         internal = internal_watts(library, units, cell, pins, args.clock_slew_ps, 0.0, path)
         clock_w = internal.pop("clk", 0.0)
         if clock_w <= 0.0:
