@@ -465,7 +465,7 @@ define picture
 	test $$(stat -c %s $(3)) -lt 204800 || (echo "$(3) is over 200 KB"; exit 1)
 endef
 
-pictures: runs/rawenc_lane.png runs/rawenc.png
+pictures: runs/rawenc_lane.png runs/rawenc.png runs/rawenc_1g2.png
 
 runs/rawenc_lane.png: $(LANE_RESULTS)/6_final.def scripts/picture.tcl
 	$(call picture,$<,$(CELL_LEFS),build/pictures/rawenc_lane.png,360)
@@ -475,12 +475,18 @@ runs/rawenc.png: $(TOP_RESULTS)/6_final.def scripts/picture.tcl
 	$(call picture,$<,$(CELL_LEFS) $(SRAM_LEFS) $(LANE_ABSTRACT)/rawenc_lane.lef,build/pictures/rawenc.png,480)
 	cp build/pictures/rawenc.png $@
 
+runs/rawenc_1g2.png: $(GRADE_TOP_RESULTS)/6_final.def scripts/picture.tcl
+	$(call picture,$<,$(CELL_LEFS) $(SRAM_LEFS) $(GRADE_LANE_ABSTRACT)/rawenc_lane.lef,build/pictures/rawenc_1g2.png,480)
+	cp build/pictures/rawenc_1g2.png $@
+
 # figures and sign-off lines of each level for the run records
 excerpts:
 	mkdir -p build/excerpts
 	python3 scripts/excerpts.py rawenc_lane $(LANE_RESULTS) build/flow/lane build/signoff/rawenc_lane > build/excerpts/rawenc_lane.txt
 	python3 scripts/excerpts.py rawenc $(TOP_RESULTS) build/flow/top build/signoff/rawenc > build/excerpts/rawenc.txt
 	python3 scripts/excerpts.py rawenc_eco $(ECO_RESULTS) build/flow/top build/signoff/rawenc_eco > build/excerpts/rawenc_eco.txt
+	python3 scripts/excerpts.py rawenc_lane_1g2 $(GRADE_LANE_RESULTS) build/flow/lane_1g2 build/signoff/rawenc_lane_1g2 > build/excerpts/rawenc_lane_1g2.txt
+	python3 scripts/excerpts.py rawenc_1g2 $(GRADE_TOP_RESULTS) build/flow/top_1g2 build/signoff/rawenc_1g2 > build/excerpts/rawenc_1g2.txt
 
 # floorplan and scan targets of a placed level
 check_floorplan = LEVEL=$(1) DEF=$(2) CONFIG=$(or $(4),flow/$(1)/config.mk) LEF_FILES='$(3)' \
