@@ -22,9 +22,10 @@ set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 
 # Every tile signal is registered at both ends, so each side of the
-# boundary gets half the period, 416.5 ps. The tile's side is rounded down
-# to 416 ps.
-set tile_budget 417
+# boundary gets half the period, 416.5 ps. The tile's side gives up 7 ps
+# more, since the top's timing through the tile's model read boundary paths
+# up to 6.7 ps kinder than flat timing of the same paths.
+set tile_budget 424
 source /opt/signoff/sdc.tcl
 set clk_mean [at_mean_arrival clk]
 set tile_inputs [get_ports -filter "direction == input" {rst_n scan_in[*] row_* scale_* word_*}]

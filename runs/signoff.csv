@@ -16,19 +16,19 @@ rawenc,timed_endpoints,45313
 rawenc,wire_length_um,458870
 rawenc_1g2,bench_header_latency_cycles,408
 rawenc_1g2,bench_slice_cycles,297
-rawenc_1g2,cell_area_um2,5802.91
+rawenc_1g2,cell_area_um2,5825.54
 rawenc_1g2,core_area_um2,104845
 rawenc_1g2,die_area_um2,104845
 rawenc_1g2,excepted_endpoints,2036
 rawenc_1g2,exceptions,17
-rawenc_1g2,hold_slack_ns,0.010152
+rawenc_1g2,hold_slack_ns,0.009035
 rawenc_1g2,max_delays_ns,0.833
 rawenc_1g2,period_ns,0.833
-rawenc_1g2,power_mw,135.729
-rawenc_1g2,setup_slack_ns,0.075316
-rawenc_1g2,synth_cells,26224
+rawenc_1g2,power_mw,136.58
+rawenc_1g2,setup_slack_ns,0.03766
+rawenc_1g2,synth_cells,26134
 rawenc_1g2,timed_endpoints,45333
-rawenc_1g2,wire_length_um,464060
+rawenc_1g2,wire_length_um,469177
 rawenc_eco,bench_header_latency_cycles,408
 rawenc_eco,bench_slice_cycles,297
 rawenc_eco,cell_area_um2,5671.39
@@ -60,15 +60,15 @@ rawenc_lane,timed_endpoints,31074
 rawenc_lane,wire_length_um,141373
 rawenc_lane_1g2,bench_header_latency_cycles,408
 rawenc_lane_1g2,bench_slice_cycles,297
-rawenc_lane_1g2,cell_area_um2,5559.05
+rawenc_lane_1g2,cell_area_um2,5604.07
 rawenc_lane_1g2,core_area_um2,8541.63
 rawenc_lane_1g2,die_area_um2,8742.43
 rawenc_lane_1g2,excepted_endpoints,0
 rawenc_lane_1g2,exceptions,4
-rawenc_lane_1g2,hold_slack_ns,0.006074
+rawenc_lane_1g2,hold_slack_ns,0.009282
 rawenc_lane_1g2,period_ns,0.833
-rawenc_lane_1g2,power_mw,10.156
-rawenc_lane_1g2,setup_slack_ns,0.031322
-rawenc_lane_1g2,synth_cells,25871
+rawenc_lane_1g2,power_mw,10.263
+rawenc_lane_1g2,setup_slack_ns,0.031456
+rawenc_lane_1g2,synth_cells,25885
 rawenc_lane_1g2,timed_endpoints,31074
-rawenc_lane_1g2,wire_length_um,142069
+rawenc_lane_1g2,wire_length_um,142330

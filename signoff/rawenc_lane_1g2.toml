@@ -24,12 +24,14 @@ keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the grade's tile takes the released tile's place in the top's floorplan"
 
 # Each side of the tile boundary has half the period, 416.5 ps, because
-# every tile signal is registered at both ends.
+# every tile signal is registered at both ends, and the tile's side gives
+# up the 6.7 ps by which the top's timing through its model read kinder
+# than flat timing.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.417]
-output_ns = [0.0, 0.417]
+input_ns = [0.0, 0.424]
+output_ns = [0.0, 0.424]
 
 [[timing.port]]
 name = ["*"]
