@@ -409,6 +409,94 @@ the fabric's registers. The port budgets of the specification still hold,
 since sign-off counts them from the mean arrival, which moved by 2.3 ps at
 SS.
 
+Release 1.2, the 1.2 GHz grade
+------------------------------
+
+Release 1.2 is a faster grade of the same block for the same SoC slot:
+``clk`` at 833 ps (1.2 GHz) at SS, 0.63 V, 100 C, with everything else as
+in release 1.1. Its RTL is release 1.1's, SRAM clock gates included, and
+both levels were laid out anew at 833 ps (runs grade-1 and grade-2). The
+outline, the 221 signal pins, their layers and order, the M9 supply straps
+and the obstructions are release 1.1's, and the grade's sign-off run holds
+ports, pins, pin order and outline against release 1.1's routed top. The
+port budgets are unchanged: 355 ps for the input stream and 310 ps for the
+output stream, counted from the block's mean clock arrival as before,
+5 ns for the ring ports, and scan shift at 10 ns. The crossings between
+``ring_clk`` and ``clk`` are bounded to one core period, now 833 ps. The
+SoC should take all of the grade's views, which ``make views`` writes
+into ``build/views/1g2/`` under the same names as above (the grade's own
+tile views beside them) and reads back with the same check.
+
+==================================  ====================  ====================
+Figure                              Release 1.1           Release 1.2
+==================================  ====================  ====================
+``clk`` period, func                889 ps                833 ps
+Setup, func, SS, at sign-off        +62.7 ps              +37.7 ps
+Hold, func, FF, at sign-off         +3.0 ps               +9.0 ps
+Input stream, setup at SS           +110.6 ps             +83.4 ps
+``out_ready``, setup at SS          +90.1 ps              +72.8 ps
+Output ports, setup at SS           +214.8 ps             +136.8 ps
+Port registers from the mean        8.0 ps                11.2 ps
+arrival
+Power, workload, TT, whole macro    127.7 mW              136.6 mW
+Static IR drop of the top,          0.70% / 0.71%         0.71% / 0.73%
+VDD / VSS
+Mean arrival of ``clk``, hand-off   428.0 / 255.0 ps      452.5 / 266.7 ps
+constraints, SS / FF
+``clk`` insertion, Liberty, SS      282.0 to 443.4 ps     204.6 to 489.7 ps
+``clk`` insertion, Liberty, FF      170.5 to 271.0 ps     124.0 to 293.9 ps
+``ring_clk`` insertion, SS / FF     227.9 to 243.6 /      224.1 to 240.9 /
+                                    138.1 to 148.7 ps     137.2 to 149.3 ps
+Views read back, setup / hold       +55.0 / +5.8 ps       +25.3 / +11.1 ps
+==================================  ====================  ====================
+
+The insertion delays are read as in the Clocks section. The grade's clock
+tree was built anew, and its insertion spreads wider than release 1.1's.
+The port registers lie within 11.2 ps of the mean arrival, against the
+41.65 ps (5% of the period) that sign-off allows. The workload draws 136.6 mW at
+833 ps against the SoC's budget of 153.6 mW, with each tile at 10.26 mW.
+
+Because both levels were laid out again, every port arc moved. At the
+smallest slew and load of each table, the grade's models against release
+1.1's moved as follows (``scripts/liberty_arcs.py`` on the two releases'
+SS and FF views):
+
+=======================================  =====================  =====================
+Arc                                      SS                     FF
+=======================================  =====================  =====================
+``in_data``, ``in_last``, setup check    12 to 33 ps less       6 to 16 ps less
+``in_data``, ``in_last``, hold check     17 to 37 ps more       7 to 17 ps more
+``in_valid``, setup / hold check         53 to 57 ps less /     26 to 28 ps less /
+                                         61 to 64 ps more       33 to 35 ps more
+``in_ready``, clock to output            64 to 67 ps earlier    33 to 36 ps earlier
+``out_ready``, setup / hold check        44 to 65 ps less /     19 to 30 ps less /
+                                         32 to 53 ps more       18 to 29 ps more
+``out_data``, clock to output            105 ps earlier to      55 ps earlier to
+                                         81 ps later            36 ps later
+``out_valid``, clock to output           27 to 31 ps later      11 to 13 ps later
+``out_last``, clock to output            46 to 47 ps earlier    25 ps earlier
+``ring_so``, clock to output             36 ps earlier          14 ps earlier
+``ring_*`` inputs, setup check           up to 366 ps more      up to 217 ps more
+``scan_in``, ``scan_out``                up to 379 ps either    up to 190 ps either
+                                         way                    way
+=======================================  =====================  =====================
+
+The ring and scan arcs moved most because the ring's reset and strobe
+paths and the scan chains were stitched and placed anew. They stay far
+inside their 5 ns budgets. Several stream arcs now check hold for longer
+or launch earlier, so the fabric's and the write DMA's registers need the
+hold margin that the new models give, not release 1.1's.
+
+Hold at the top was repaired to 11 ps on the flow's extraction, the 8 ps
+that release 1.0 kept plus the 2.8 ps by which sign-off read hold below
+the flow's extraction on releases 1.0 and 1.1. Sign-off then read +9.0 ps
+at FF. Crosstalk was not analysed for the grade either, and the advice in
+the Crosstalk section stands for it. On the grade's routed top the
+longest parallel M7 runs again pair scan ports in the centre channel
+(91.8 um between ``scan_out[25]`` and ``scan_out[30]``, 81.2 um between
+``scan_in[25]`` and ``scan_in[31]``) and then the staging SRAMs' read and
+write data in the west region (up to 45.8 um).
+
 Estimates and open items
 ------------------------
 

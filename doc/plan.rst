@@ -373,6 +373,16 @@ clk      clk      0.889 ns (func), 10 ns (shift)    everything but the ring
 ring_clk ring_clk 10 ns                             register ring, asynchronous
 ======== ======== ================================= ==========================
 
+Release 1.2 is a speed grade of the same design: ``clk`` runs at 0.833 ns
+(1.2 GHz) in func, and everything else in this section stays as it is,
+the ring at 10 ns, shift at 100 MHz and the port budgets of the interface
+included. The crossings between the clocks are then bounded to 833 ps.
+Each tile signal is registered at both ends, so the boundary's 833 ps are
+split between top and tile. The tile takes 409 ps, half the period less
+the 7 ps by which the top's timing through the tile's model read the
+paths into a tile kinder than flat timing (run grade-1). At 833 ps one
+slice every 300 cycles is 115.8 frames a second of 8K DCI raw.
+
 ``rst_n`` is asynchronous. It passes a two-flop synchronizer, and the
 internal core reset lasts four cycles more. All registers reset
 synchronously, because the kit's scan flops have no reset pin, and the core

@@ -30,7 +30,13 @@ top-eco-2       rawenc       sign-off    +62.7    0      +3.0      0 (3)       0
 release-1.1     all three    release     +29.6,   0      +9.6,     0, 3, 0     0       5,552,
                                          +62.6,          +5.3,                         5,668,
                                          +62.7           +3.0                          5,671
+triage-1g2      both         triage      +29.6,   0      +9.6,     n/a         n/a     n/a
+                                         +62.7           +3.0
 power-1g2       both         prediction  n/a      n/a    n/a       n/a         n/a     n/a
+grade-1         both, 833    sign-off    +31.3,   0      +6.1,     0, 2        0       5,559,
+                ps                       +75.3           +10.2                         5,803
+grade-2         both, 833    sign-off    +31.5,   0      +9.3,     0, 1        0       5,604,
+                ps                       +37.7           +9.0                          5,826
 flat-2          both         flat        +24.3    0      +6.9      n/a         n/a     n/a
 flat-1          both         flat        +24.3    0      +4.1      n/a         n/a     n/a
 ==============  ===========  ==========  =======  =====  ========  ==========  ======  ===========
