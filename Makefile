@@ -63,10 +63,12 @@ route-lane: $(LANE_RESULTS)/5_1_grt_timing.rpt $(LANE_RESULTS)/5_route.odb
 gds-lane: $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final_ss.rpt $(LANE_RESULTS)/6_final_ff.rpt
 lane: gds-lane $(LANE_VIEWS)
 
-# the 1.2 GHz grade: its lane with the views for its top, and its top
+# The 1.2 GHz grade: its lane with the views for its top, and its top,
+# which flat timing at 833 ps judges each time it is laid out.
 .PHONY: lane-1g2 top-1g2
 lane-1g2: $(GRADE_LANE_RESULTS)/6_final.gds $(GRADE_LANE_RESULTS)/6_final_ss.rpt $(GRADE_LANE_RESULTS)/6_final_ff.rpt $(GRADE_LANE_VIEWS)
-top-1g2: $(GRADE_TOP_RESULTS)/6_final.gds $(GRADE_TOP_RESULTS)/6_final_ss.rpt $(GRADE_TOP_RESULTS)/6_final_ff.rpt
+top-1g2: $(GRADE_TOP_RESULTS)/6_final.gds $(GRADE_TOP_RESULTS)/6_final_ss.rpt $(GRADE_TOP_RESULTS)/6_final_ff.rpt \
+	build/flat/1g2/flat_ss.rpt build/flat/1g2/flat_ff.rpt
 
 cts-top: $(TOP_RESULTS)/4_cts_timing.rpt
 route-top: $(TOP_RESULTS)/5_1_grt_timing.rpt $(TOP_RESULTS)/5_route.odb
@@ -386,7 +388,7 @@ scan-shift-eco: $(ECO_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.v
 # 833 ps, and release 1.1's RTL with the SRAM models that check the clock
 # gates, its benches at 833 ps.
 .PHONY: checks-1g2 flat-timing-1g2 vt-share-1g2 scan-shift-lane-1g2 scan-shift-1g2 reset-xcheck-1g2 round-trip-1g2
-.PHONY: check-floorplan-lane-1g2 check-floorplan-top-1g2 edge-grid edge-grid-bad
+.PHONY: check-floorplan-lane-1g2 check-floorplan-top-1g2 edge-grid edge-grid-bad flat-timing-bad
 checks-1g2: flat-timing-1g2 vt-share-1g2 scan-shift-lane-1g2 scan-shift-1g2 reset-xcheck-1g2 round-trip-1g2 \
 	check-floorplan-lane-1g2 check-floorplan-top-1g2 edge-grid
 
@@ -416,6 +418,21 @@ check-floorplan-lane-1g2: $(GRADE_LANE_DEF)
 
 check-floorplan-top-1g2: $(GRADE_TOP_LEGAL_DEF)
 	$(call check_floorplan,top,$(GRADE_TOP_LEGAL_DEF),$(CELL_LEFS) $(SRAM_LEFS) $(GRADE_LANE_ABSTRACT)/rawenc_lane.lef,$(GRADE_TOP_CONFIG))
+
+# The grade's routed levels against a 760 ps clock, at which flat timing
+# must fail.
+FLAT_BAD := build/flat/bad
+$(FLAT_BAD)/rawenc_760_func.sdc: $(GRADE_TOP_SDC)
+	mkdir -p $(@D)
+	sed 's/-period 833/-period 760/' $< > $@
+	grep -q -- '-period 760' $@
+
+flat-timing-bad: $(GRADE_FLAT_INPUTS) $(FLAT_BAD)/rawenc_760_func.sdc
+	! $(MAKE) --no-print-directory $(FLAT_BAD)/flat_ss.rpt
+	grep '^flat_timing: FAIL: worst max slack -' $(FLAT_BAD)/flat_ss.log
+
+$(FLAT_BAD)/flat_ss.rpt: $(GRADE_FLAT_INPUTS) $(FLAT_BAD)/rawenc_760_func.sdc
+	$(call flat_timing,$(SLOW_LIBS) $(SRAM_LIBS),max,$@,$(GRADE_TOP_RESULTS),$(GRADE_LANE_RESULTS),$(FLAT_BAD)/rawenc_760_func.sdc)
 
 # The testbench's ring_clk must never toggle on a clk edge, at the grade's
 # period as at the releases'. A ring phase on the clk grid must fail.

@@ -167,3 +167,8 @@ if {$report ne ""} {
   puts $file $paths
   close $file
 }
+
+# negative slack fails, after the figures and paths are written
+set worst [worst_slack $check]
+if {$worst < 0} { fail "worst $check slack $worst ps" }
+puts "flat_timing: PASS, worst $check slack $worst ps"
