@@ -140,16 +140,29 @@ the model read 2.2 to 6.1 ps worse than flat. The worst boundary path
 had +126.3 ps through the model and +126.1 ps flat, so no boundary path
 is within 100 ps of failing either way.
 
+triage-1g2 found the cause on release 1.1. With the flow's extraction on
+both sides, the one that the lane's model is written from, every tile
+input agrees within 2.3 ps. The spread comes from the top's sign-off,
+which pairs a model written from the flow's extraction of the tile with
+its own extraction of the top, while flat timing reads sign-off's
+extraction on both sides. On the grade's lane, sign-off's SS extraction
+has a median of 15% less capacitance and 2% more resistance per net than
+the flow's (``scale_candidates[3]``: 3.79 against 3.28 fF, the exception
+that goes the other way). The views cannot be written from sign-off's
+extraction, since the sign-off command builds nothing for the flow, so
+the tile's side of the boundary carries the difference instead.
+
 The path shows where the difference lies. The top's part is the same in
 both: the data reaches the pin at 957 to 960 ps with a 96 to 99 ps slew,
 after five buffers across the band. Flat, the tile's input buffer then
 takes 61.2 ps at that slew, and the capture register is clocked 207.4 ps
 after the tile's clock pin. Through the model the tile's part is one
 setup value of -78.6 ps. The 7 ps taken from the tile's side covers the
-gap of grade-1 but not all of this one. We did not tighten the tile
-again, because each rebuild moves the gap with the layout, the paths
-concerned have over 120 ps of slack, and flat timing, which judges every
-top layout, passes.
+gap of grade-1 but not all of this one, and triage-1g2 measured up to
+11.0 ps on release 1.1. We did not tighten the tile again, because each
+rebuild moves the gap with the layout, the paths concerned have over
+120 ps of slack, and flat timing, which judges every top layout, passes.
+The 2.4 ps by which this layout's gap exceeds the tightening stay open.
 
 What was not checked
 --------------------
