@@ -589,3 +589,85 @@ CI_STEPS := ci-groups-top ci-groups-eco ci-flow ci-top-flow early-eco ci-groups-
 
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target --keep-going $(CI_STEPS)
+
+# Setup triage for a shorter period: every endpoint of the released lane's
+# and release 1.1's sign-off runs with less slack than the period cut, by
+# unit and class, and the worst path of each class and unit again, stage
+# by stage, on the run's own netlist and extraction.
+TRIAGE_LANE_RUN ?= build/signoff/rawenc_lane
+TRIAGE_TOP_RUN ?= build/signoff/rawenc_eco
+TRIAGE_TARGET_PS ?= 833
+TRIAGE := build/triage
+STA = $(PNR)
+
+# $(call triage_paths,LEVEL,DESIGN,RUN,SDC,LIBS)
+define triage_paths
+	LEVEL=$(1) DESIGN=$(2) NETLIST=$(3)/layout/final.v SPEF=$(3)/parasitics/SS.spef SDC=$(4) LIB_FILES='$(5)' \
+	PATHS=$(TRIAGE)/worst.tsv OUT=$(TRIAGE)/$(1)_paths.json \
+	  $(STA) -exit -threads 4 scripts/triage_paths.tcl > $(TRIAGE)/$(1)_paths.log 2>&1 || (tail -5 $(TRIAGE)/$(1)_paths.log; exit 1)
+	grep -h '^triage_paths:' $(TRIAGE)/$(1)_paths.log
+endef
+
+.PHONY: triage triage-bad
+triage: scripts/slack_triage.py scripts/triage_paths.tcl
+	mkdir -p $(TRIAGE)
+	python3 scripts/slack_triage.py $(TRIAGE_LANE_RUN) $(TRIAGE_TOP_RUN) --target $(TRIAGE_TARGET_PS) \
+	  --list $(TRIAGE)/endpoints.tsv --worst $(TRIAGE)/worst.tsv > $(TRIAGE)/summary.txt || (cat $(TRIAGE)/summary.txt; exit 1)
+	cat $(TRIAGE)/summary.txt
+	$(call triage_paths,rawenc_lane,rawenc_lane,$(TRIAGE_LANE_RUN),$(LANE_SDC),$(SLOW_LIBS))
+	$(call triage_paths,rawenc_eco,rawenc,$(TRIAGE_TOP_RUN),$(TOP_SDC),$(TOP_TIMING_LIBS))
+	python3 scripts/slack_triage.py --stages $(TRIAGE)/rawenc_lane_paths.json $(TRIAGE)/rawenc_eco_paths.json > $(TRIAGE)/stages.txt
+	grep -A2 '^rawenc' $(TRIAGE)/stages.txt
+
+# Boundary paths of release 1.1's top through the lane's Liberty model
+# against the same paths timed flat, on sign-off's extraction (gap) and on
+# the flow's, which the flat timing check reads (gap-flow). Each takes
+# about half an hour, mostly for the flat session.
+GAP := build/gap
+
+# $(call boundary_gap,NAME,TOP_NETLIST,TOP_SPEF,LANE_NETLIST,LANE_SPEF)
+define boundary_gap
+	mkdir -p $(GAP)/$(1)/model $(GAP)/$(1)/flat
+	MODE=model OUT=$(GAP)/$(1)/model LIB_FILES='$(SLOW_LIBS) $(SRAM_LIBS)' LANE_LIB=$(LANE_ABSTRACT)/rawenc_lane_ss.lib \
+	TOP_NETLIST=$(2) TOP_SPEF=$(3) SDC=$(TOP_SDC) \
+	  $(STA) -exit -threads 4 scripts/boundary_gap.tcl > $(GAP)/$(1)/model.log 2>&1 || (tail -5 $(GAP)/$(1)/model.log; exit 1)
+	grep -h '^boundary_gap:' $(GAP)/$(1)/model.log
+	MODE=flat OUT=$(GAP)/$(1)/flat PAIRS=$(GAP)/$(1)/model/pairs.tsv LIB_FILES='$(SLOW_LIBS) $(SRAM_LIBS)' \
+	TOP_NETLIST=$(2) TOP_SPEF=$(3) LANE_NETLIST=$(4) LANE_SPEF=$(5) SDC=$(TOP_SDC) \
+	  $(STA) -exit -threads 4 scripts/boundary_gap.tcl > $(GAP)/$(1)/flat.log 2>&1 || (tail -5 $(GAP)/$(1)/flat.log; exit 1)
+	grep -h '^boundary_gap:' $(GAP)/$(1)/flat.log
+endef
+
+.PHONY: gap gap-flow
+gap: scripts/boundary_gap.tcl scripts/boundary_gap.py
+	$(call boundary_gap,signoff,$(TRIAGE_TOP_RUN)/layout/final.v,$(TRIAGE_TOP_RUN)/parasitics/SS.spef,$(TRIAGE_LANE_RUN)/layout/final.v,$(TRIAGE_LANE_RUN)/parasitics/SS.spef)
+	python3 scripts/boundary_gap.py $(GAP)/signoff/model $(GAP)/signoff/flat --facts $(TRIAGE_TOP_RUN)/timing/func/SS/sta.tsv \
+	  --out $(GAP)/signoff/pairs.tsv > $(GAP)/signoff/summary.txt || (cat $(GAP)/signoff/summary.txt; exit 1)
+	cat $(GAP)/signoff/summary.txt
+
+gap-flow: scripts/boundary_gap.tcl scripts/boundary_gap.py
+	$(call boundary_gap,flow,$(ECO_RESULTS)/6_final.v,$(ECO_RESULTS)/6_final.spef,$(LANE_RESULTS)/6_final.v,$(LANE_RESULTS)/6_final.spef)
+	python3 scripts/boundary_gap.py $(GAP)/flow/model $(GAP)/flow/flat --out $(GAP)/flow/pairs.tsv > $(GAP)/flow/summary.txt \
+	  || (cat $(GAP)/flow/summary.txt; exit 1)
+	cat $(GAP)/flow/summary.txt
+
+# Inputs that the two readers must refuse: the lane's timing facts cut
+# short, the same with one slack that is no number, and a model path whose
+# report is cut short.
+TRIAGE_BAD := $(TRIAGE)/bad
+triage-bad: scripts/slack_triage.py scripts/boundary_gap.py
+	rm -rf $(TRIAGE_BAD)
+	mkdir -p $(TRIAGE_BAD)/cut/timing/func/SS $(TRIAGE_BAD)/word/timing/func/SS $(TRIAGE_BAD)/model
+	cp $(TRIAGE_LANE_RUN)/report.json $(TRIAGE_BAD)/cut/
+	cp $(TRIAGE_LANE_RUN)/report.json $(TRIAGE_BAD)/word/
+	head -n -1 $(TRIAGE_LANE_RUN)/timing/func/SS/sta.tsv > $(TRIAGE_BAD)/cut/timing/func/SS/sta.tsv
+	sed '0,/^slack\tmax\tsetup\t0\t[0-9.]*/s//slack\tmax\tsetup\t0\tslow/' $(TRIAGE_LANE_RUN)/timing/func/SS/sta.tsv \
+	  > $(TRIAGE_BAD)/word/timing/func/SS/sta.tsv
+	! python3 scripts/slack_triage.py $(TRIAGE_BAD)/cut > $(TRIAGE_BAD)/cut.log
+	grep 'FAIL: .* has no end record' $(TRIAGE_BAD)/cut.log
+	! python3 scripts/slack_triage.py $(TRIAGE_BAD)/word > $(TRIAGE_BAD)/word.log
+	grep 'FAIL: .*: unparsed slack line' $(TRIAGE_BAD)/word.log
+	printf 'in\tu_rate.scale_valid$$_DFF_P_\tlane[3].u_lane/scale_valid\t-\n' > $(TRIAGE_BAD)/model/pairs.tsv
+	printf '{"kind": "in", "start": "u_rate.scale_valid$$_DFF_P_", "report": {"checks": [ {\n' > $(TRIAGE_BAD)/model/model.json
+	! python3 scripts/boundary_gap.py $(TRIAGE_BAD)/model $(TRIAGE_BAD)/model > $(TRIAGE_BAD)/model.log
+	grep 'FAIL: .*model.json:1: unparsed record' $(TRIAGE_BAD)/model.log
