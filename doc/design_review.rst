@@ -286,3 +286,83 @@ covers ran in top-eco-2.
        1.1.
      - ``goals`` check of ``rawenc_eco``
      - passes: 127.7 mW against 139 mW
+
+Release 1.2 review
+------------------
+
+The plan for release 1.2, the 1.2 GHz grade of the same block at 833 ps,
+had the same kind of review, from one reviewer. The covers ran in
+triage-1g2, grade-1 and grade-2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - G1
+     - The first limits gave the streams their share of the shorter
+       period, 333 ps in and 291 ps out. The fabric read port and the
+       write DMA keep their wires and clock-to-output in the same SoC
+       slot, so a top passing at +5 ps against 333 ps would miss the
+       355 ps that the SoC gives by 17 ps.
+     - serious
+     - The grade keeps 355 ps in and 310 ps out, in its locked limits and
+       its constraints.
+     - ports of ``rawenc_1g2`` against its locked limits, in its sign-off
+       run
+     - passes: input stream +83.4 ps and ``out_ready`` +72.8 ps at SS against 355 and 310 ps (grade-2)
+   * - G2
+     - The top is timed through the lane's Liberty model, which read at
+       least 38 ps kinder than flat timing in release 1.0 (+62.6 against
+       +24.3 ps). With half the period on each side, both levels could
+       pass at 833 ps while flat timing failed by about 30 ps.
+     - serious
+     - The gap is measured path by path on release 1.1 and on the grade,
+       the views are written one corner a session without the port
+       driver, the lane's side of the boundary gives up what the model
+       still overstates, and flat timing at 833 ps judges every top
+       iteration.
+     - triage-1g2 and grade-1 (the gap, pin by pin), ``make
+       flat-timing-1g2`` after each top layout (grade-1, grade-2)
+     - passes: flat timing at 833 ps, +24.8 ps setup and +9.5 ps hold (grade-2). The model read the paths into the tiles up to 11.0 ps kinder than flat on release 1.1 and 9.4 ps on the grade, within 2.3 ps with the flow's extraction on both sides. The tile gives up 7 ps, and the 2.4 ps beyond it stay open
+   * - G3
+     - The first limits raised the top's cell ceiling to 52,000 for repair
+       cells, which the sign-off command leaves out of the count anyway.
+     - minor
+     - The top keeps 34,000. Not taken: lowering the lane's 52,000.
+     - ``size`` of ``rawenc_lane_1g2`` and ``rawenc_1g2``
+     - passes: the top 26,127 counted cells (34,000 planned), the lane 25,880 (52,000 planned), in grade-2
+   * - G4
+     - A synthesis to 833 ps that gains its speed by larger cells adds
+       area, so the tile would start at 59.2% in its frozen outline, or
+       its die would grow to about 8,900 um2.
+     - serious
+     - The grade's lane is synthesized at release 1.0's cell area within
+       1%, with its speed from SLVT twins of the same footprint, and the
+       flow keeps the released die.
+     - ``make check-floorplan-lane-1g2`` (58% start), the frozen outline
+       and the die area goal of ``rawenc_lane_1g2``
+     - passes: lane synthesis 4,413.7 um2 against 4,394.7 (+0.4%), start 58.2%, outline unchanged, die 8,742.4 of 8,743 um2 (grade-2)
+   * - G5
+     - The triage sorted release 1.0's top, which lacks the ten SRAM gates
+       whose enable checks are timed at a clock pin tapped early in the
+       tree.
+     - minor
+     - The triage sorts release 1.1's paths (``rawenc_eco``), with the
+       gates' enable checks, and the released lane's.
+     - triage-1g2
+     - passes: 144 lane endpoints under 56 ps, in the DCT passes and quantizers, and none at release 1.1's top, where the SRAM gates' enables keep +237.4 ps (triage-1g2)
+   * - G6
+     - ``--release`` allows nothing open, so a miss of the grade that
+       stayed pending would stop the release run.
+     - minor
+     - A miss that stays after three attempts is released from the best
+       routed database without ``--release`` at the grade, and the README
+       says that the grade is not signed off.
+     - release-1.2
+     - not needed: both grade configurations pass, so release-1.2 ran ``--release`` at all five configurations and all five passed

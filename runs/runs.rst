@@ -37,6 +37,11 @@ grade-1         both, 833    sign-off    +31.3,   0      +6.1,     0, 2        0
                 ps                       +75.3           +10.2                         5,803
 grade-2         both, 833    sign-off    +31.5,   0      +9.3,     0, 1        0       5,604,
                 ps                       +37.7           +9.0                          5,826
+release-1.2     all five     release     +29.6,   0      +9.6,     0, 3, 0,    0       5,552,
+                                         +62.6,          +5.3,     0, 1                5,668,
+                                         +62.7,          +3.0,                         5,671,
+                                         +31.5,          +9.3,                         5,604,
+                                         +37.7           +9.0                          5,826
 flat-2          both         flat        +24.3    0      +6.9      n/a         n/a     n/a
 flat-1          both         flat        +24.3    0      +4.1      n/a         n/a     n/a
 ==============  ===========  ==========  =======  =====  ========  ==========  ======  ===========
