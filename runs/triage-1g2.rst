@@ -4,10 +4,10 @@ triage-1g2: setup slack of release 1.1 against an 833 ps clock
 The 1.2 GHz grade keeps release 1.1's RTL and runs ``clk`` at 833 ps, so
 every path that loses the whole 56 ps of the period cut fails if it had
 less than 56 ps of setup slack at 889 ps. Before any layout of the grade
-we sorted those paths by unit and cause from the last sign-off runs, the
+those paths were sorted by unit and cause from the last sign-off runs, the
 released lane's (lane-route-3) and release 1.1's top (top-eco-2), both in
-``func`` at SS. We also measured the tile boundary paths of release 1.1
-through the lane's Liberty model against the same paths timed flat.
+``func`` at SS. The tile boundary paths of release 1.1 were also timed
+through the lane's Liberty model and against the same paths timed flat.
 
 ``make triage`` reads each run's endpoint slacks (``scripts/slack_triage.py``)
 and times the worst path of every class and unit again on the run's own
@@ -243,7 +243,7 @@ On the boundary paths the model is right to within its extraction. With
 the flow's extraction on both sides, the one that the model was written
 from, every tile input agrees within 1.9 ps and every tile output within
 3.8 ps but two (``row_room`` of ``lane[6]`` and ``lane[7]``, 6.4 and
-4.0 ps kinder, with more than +500 ps of slack). We split each gap into
+4.0 ps kinder, with more than +500 ps of slack). Each gap is split into
 terms. The model's clock pin is clocked 4 to 5 ps before the tile's
 first clock buffer, which is the wire inside the tile. The rest moves
 between the top's side and the tile's side of the pin, where the model's
@@ -300,7 +300,7 @@ The grade's power is not part of this record. Only setup in ``func`` at
 SS was triaged, and hold at FF, the ``shift`` mode and the TT model were
 not looked at. The gap terms are read from the timer's path report, which
 gives four significant figures, so each term is good to about 1 ps past
-1 ns, while the slacks and gaps are good to 0.01 ps. Our timer sessions
+1 ns, while the slacks and gaps are good to 0.01 ps. The triage's timer sessions
 read the runs' netlists and the platform's libraries, while the sign-off
 reads its databases and its own copies of the sequential libraries. They
 read the worst slacks 0.3 ps and 0.1 ps below the sign-off's, and the
