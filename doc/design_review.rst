@@ -329,7 +329,7 @@ triage-1g2, grade-1 and grade-2.
        iteration.
      - triage-1g2 and grade-1 (the gap, pin by pin), ``make
        flat-timing-1g2`` after each top layout (grade-1, grade-2)
-     - passes: flat timing at 833 ps, +24.8 ps setup and +9.5 ps hold (grade-2). The model read the paths into the tiles up to 11.0 ps kinder than flat on release 1.1 and 9.4 ps on the grade, within 2.3 ps with the flow's extraction on both sides. The tile gives up 7 ps, and the 2.4 ps beyond it stay open
+     - passes: flat timing at 833 ps, +24.8 ps setup and +9.5 ps hold (grade-2). The model read the paths into the tiles up to 11.1 ps kinder than flat on release 1.1 and 9.4 ps on the grade, within 1.9 ps on the tile inputs with the flow's extraction on both sides. The tile gives up 7 ps, and the 2.4 ps beyond it stay open
    * - G3
      - The first limits raised the top's cell ceiling to 52,000 for repair
        cells, which the sign-off command leaves out of the count anyway.

@@ -159,7 +159,7 @@ takes 61.2 ps at that slew, and the capture register is clocked 207.4 ps
 after the tile's clock pin. Through the model the tile's part is one
 setup value of -78.6 ps. The 7 ps taken from the tile's side covers the
 gap of grade-1 but not all of this one, and triage-1g2 measured up to
-11.0 ps on release 1.1. We did not tighten the tile again, because each
+11.1 ps on release 1.1. The tile was not tightened again, because each
 rebuild moves the gap with the layout, the paths concerned have over
 120 ps of slack, and flat timing, which judges every top layout, passes.
 The 2.4 ps by which this layout's gap exceeds the tightening stay open.
