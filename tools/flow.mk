@@ -112,8 +112,9 @@ define lane_rules
 $(1)_DEF := $$($(1)_RESULTS)/3_3_place_gp.def
 $(1)_ORFS = $$(ORFS) DESIGN_CONFIG=$$($(1)_CONFIG) SYNTH_NETLIST_FILES=$$(abspath $$($(1)_NETLIST)) VERILOG_FILES='$$(LANE_RTL)'
 
-$$($(1)_NETLIST): $$(LANE_RTL) $$($(1)_SDC) tools/synth.tcl
-	$$(call synthesize,rawenc_lane,$$($(1)_SDC),$$(LANE_RTL),$$(@D),,,$$($(1)_SYNTH_SETTINGS))
+$(1)_SYNTH_SDC ?= $$($(1)_SDC)
+$$($(1)_NETLIST): $$(LANE_RTL) $$($(1)_SYNTH_SDC) tools/synth.tcl
+	$$(call synthesize,rawenc_lane,$$($(1)_SYNTH_SDC),$$(LANE_RTL),$$(@D),,,$$($(1)_SYNTH_SETTINGS))
 
 $$($(1)_RESULTS)/1_synth.odb: $$($(1)_NETLIST) $$($(1)_SDC)
 	mkdir -p $$(@D)
@@ -121,7 +122,7 @@ $$($(1)_RESULTS)/1_synth.odb: $$($(1)_NETLIST) $$($(1)_SDC)
 	cp $$($(1)_SDC) $$(@D)/1_2_yosys.sdc
 	$$($(1)_ORFS) do-1_synth
 
-$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_CONFIG) $$(LANE_FLOORPLAN_SCRIPTS)
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_CONFIG) $$(LANE_FLOORPLAN_SCRIPTS) $$($(1)_FLOORPLAN_SCRIPTS)
 	$$($(1)_ORFS) do-floorplan
 
 $$($(1)_RESULTS)/3_3_place_gp.odb $$($(1)_DEF) &: $$($(1)_RESULTS)/2_floorplan.odb $$(LANE_PLACE_SCRIPTS)
@@ -136,7 +137,7 @@ $$($(1)_RESULTS)/3_3_place_gp_timing.rpt: $$($(1)_RESULTS)/3_3_place_gp.odb flow
 $$($(1)_RESULTS)/3_place_timing.rpt: $$($(1)_RESULTS)/3_place.odb flow/scripts/report_timing.tcl
 	$$(call placed_timing,$$<,$$($(1)_SDC),$$(SLOW_LIBS),$$(LANE_LOOPS),$$@)
 
-$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$(CTS_SCRIPTS) $$($(1)_SDC)
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$(CTS_SCRIPTS) $$($(1)_CTS_SCRIPTS) $$($(1)_SDC)
 	$$($(1)_ORFS) do-4_1_cts do-4_cts
 
 $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb
@@ -204,6 +205,16 @@ GRADE_LANE_ABSTRACT := build/views/1g2
 GRADE_LANE_SYNTH_SETTINGS := LEAK_PRICE=0.01
 $(eval $(call lane_rules,GRADE_LANE))
 
+# Revision B's lane: the released synthesis, laid out anew at 889 ps with
+# its chains reordered on the tree and spare cells on a grid
+REVB_LANE_CONFIG := flow/lane_revb/config.mk
+REVB_LANE_RESULTS := build/flow/lane_revb/results/asap7/rawenc_lane/revb
+REVB_LANE_LOGS := build/flow/lane_revb/logs/asap7/rawenc_lane/revb
+REVB_LANE_ABSTRACT := build/views/revb
+REVB_LANE_SYNTH_SDC := $(LANE_SDC)
+REVB_LANE_CTS_SCRIPTS := flow/scripts/revb_cts_post.tcl flow/scripts/scan_reorder.tcl
+$(eval $(call lane_rules,REVB_LANE))
+
 build/ci/lane/checks.log: $(LANE_DEF) $(LANE_SDC) flow/scripts/ci_checks.tcl
 	$(call placed_checks,$(LANE_DEF),$(LANE_SDC),$(CELL_LEFS),$(SLOW_LIBS),$@)
 
@@ -245,7 +256,7 @@ $$($(1)_RESULTS)/1_synth.odb: $$($(1)_NETLIST) $$($(1)_SDC) $$($$($(1)_LANE)_VIE
 # The macros are placed with the pins in the first floorplan step. The
 # flow's macro placer is left out: it stops at MPL-0005 on the tiles even
 # where place_macro has put them on the track grid.
-$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_CONFIG) flow/top/config.mk $$(TOP_FLOORPLAN_SCRIPTS)
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_CONFIG) flow/top/config.mk $$(TOP_FLOORPLAN_SCRIPTS) $$($(1)_FLOORPLAN_SCRIPTS)
 	$$($(1)_ORFS) do-2_1_floorplan
 	cp $$($(1)_RESULTS)/2_1_floorplan.odb $$($(1)_RESULTS)/2_2_floorplan_macro.odb
 	$$($(1)_ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
@@ -262,7 +273,7 @@ $$($(1)_RESULTS)/3_3_place_gp_timing.rpt: $$($(1)_RESULTS)/3_3_place_gp.odb flow
 $$($(1)_RESULTS)/3_place_timing.rpt: $$($(1)_RESULTS)/3_place.odb flow/scripts/report_timing.tcl
 	$$(call placed_timing,$$<,$$($(1)_SDC),$$($(1)_TIMING_LIBS),$$(TOP_LOOPS),$$@)
 
-$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$(TOP_CTS_SCRIPTS) $$($(1)_SDC)
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$(TOP_CTS_SCRIPTS) $$($(1)_CTS_SCRIPTS) $$($(1)_SDC)
 	$$($(1)_ORFS) do-4_1_cts do-4_cts
 
 $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb flow/scripts/band_routing.tcl
@@ -307,6 +318,13 @@ GRADE_TOP_LOGS := build/flow/top_1g2/logs/asap7/rawenc/1g2
 GRADE_TOP_LANE := GRADE_LANE
 $(eval $(call top_rules,GRADE_TOP))
 
+# revision B's top: release 1.1's RTL at 889 ps on revision B's lane
+REVB_TOP_CONFIG := flow/top_revb/config.mk
+REVB_TOP_RESULTS := build/flow/top_revb/results/asap7/rawenc/revb
+REVB_TOP_LOGS := build/flow/top_revb/logs/asap7/rawenc/revb
+REVB_TOP_LANE := REVB_LANE
+$(eval $(call top_rules,REVB_TOP))
+
 # Hand-off views of the top for each release: GDS, the layout tool's
 # abstract, SS and FF Liberty, netlist and SPEF, each Liberty corner in a
 # session of its own. Release 1.0 (TOP) is the base variant, release 1.1
@@ -316,17 +334,20 @@ $(eval $(call top_rules,GRADE_TOP))
 # release's work folder. Each release has its model SDC, the level's
 # constraints without the port driver, which would count into every arc;
 # releases 1.0 and 1.1 share theirs.
-RELEASES := TOP ECO GRADE_TOP
+RELEASES := TOP ECO GRADE_TOP REVB_TOP
 TOP_VIEWS := build/views/rawenc
 TOP_VIEW_WORK := build/views/work
 ECO_VIEWS := build/views/eco/rawenc
 ECO_VIEW_WORK := build/views/eco/work
 GRADE_TOP_VIEWS := build/views/1g2/rawenc
 GRADE_TOP_VIEW_WORK := build/views/1g2/work
+REVB_TOP_VIEWS := build/views/revb/rawenc
+REVB_TOP_VIEW_WORK := build/views/revb/work
 VIEW_MODEL_SDC := $(TOP_VIEW_WORK)/rawenc_model.sdc
 TOP_MODEL_SDC := $(VIEW_MODEL_SDC)
 ECO_MODEL_SDC := $(VIEW_MODEL_SDC)
 GRADE_TOP_MODEL_SDC := $(GRADE_TOP_VIEW_WORK)/rawenc_model.sdc
+REVB_TOP_MODEL_SDC := $(VIEW_MODEL_SDC)
 ECO_TIMING_LIBS := $(TOP_TIMING_LIBS)
 ECO_FAST_LIBS := $(TOP_FAST_LIBS)
 
@@ -415,6 +436,14 @@ build/flat/1g2/flat_ss.rpt: $(GRADE_FLAT_INPUTS)
 
 build/flat/1g2/flat_ff.rpt: $(GRADE_FLAT_INPUTS)
 	$(call flat_timing,$(FAST_LIBS) $(SRAM_LIBS),min,$@,$(GRADE_TOP_RESULTS),$(GRADE_LANE_RESULTS),$(GRADE_TOP_SDC))
+
+# revision B
+REVB_FLAT_INPUTS := $(call flat_inputs,$(REVB_TOP_RESULTS),$(REVB_LANE_RESULTS),$(REVB_TOP_SDC))
+build/flat/revb/flat_ss.rpt: $(REVB_FLAT_INPUTS)
+	$(call flat_timing,$(SLOW_LIBS) $(SRAM_LIBS),max,$@,$(REVB_TOP_RESULTS),$(REVB_LANE_RESULTS),$(REVB_TOP_SDC))
+
+build/flat/revb/flat_ff.rpt: $(REVB_FLAT_INPUTS)
+	$(call flat_timing,$(FAST_LIBS) $(SRAM_LIBS),min,$@,$(REVB_TOP_RESULTS),$(REVB_LANE_RESULTS),$(REVB_TOP_SDC))
 
 .PHONY: flat-timing-placed
 flat-timing-placed: $(TOP_DEF) $(LANE_DEF)
