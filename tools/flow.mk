@@ -144,7 +144,7 @@ $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb
 	$$($(1)_ORFS) do-5_1_grt
 	$$(call route_overflow,$$($(1)_LOGS)/5_1_grt.log,0)
 
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb $$($(1)_ROUTE_SCRIPTS)
 	$$($(1)_ORFS) do-5_2_route
 	$$(call route_clean,$$($(1)_LOGS)/5_2_route.log)
 	$$($(1)_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
@@ -212,7 +212,9 @@ REVB_LANE_RESULTS := build/flow/lane_revb/results/asap7/rawenc_lane/revb
 REVB_LANE_LOGS := build/flow/lane_revb/logs/asap7/rawenc_lane/revb
 REVB_LANE_ABSTRACT := build/views/revb
 REVB_LANE_SYNTH_SDC := $(LANE_SDC)
-REVB_LANE_CTS_SCRIPTS := flow/scripts/revb_cts_post.tcl flow/scripts/scan_reorder.tcl
+REVB_LANE_FLOORPLAN_SCRIPTS := flow/scripts/lane_revb_pdn.tcl flow/scripts/spare_cells.tcl
+REVB_LANE_CTS_SCRIPTS := flow/scripts/revb_cts_post.tcl flow/scripts/scan_reorder.tcl tools/cts_hold_repair.tcl
+REVB_LANE_ROUTE_SCRIPTS := flow/scripts/lane_route_post.tcl flow/scripts/vt_recover.tcl tools/route_eco.tcl
 $(eval $(call lane_rules,REVB_LANE))
 
 build/ci/lane/checks.log: $(LANE_DEF) $(LANE_SDC) flow/scripts/ci_checks.tcl
@@ -323,6 +325,7 @@ REVB_TOP_CONFIG := flow/top_revb/config.mk
 REVB_TOP_RESULTS := build/flow/top_revb/results/asap7/rawenc/revb
 REVB_TOP_LOGS := build/flow/top_revb/logs/asap7/rawenc/revb
 REVB_TOP_LANE := REVB_LANE
+REVB_TOP_FLOORPLAN_SCRIPTS := flow/scripts/top_revb_pdn.tcl flow/scripts/spare_cells.tcl
 $(eval $(call top_rules,REVB_TOP))
 
 # Hand-off views of the top for each release: GDS, the layout tool's
