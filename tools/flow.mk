@@ -213,7 +213,9 @@ REVB_LANE_LOGS := build/flow/lane_revb/logs/asap7/rawenc_lane/revb
 REVB_LANE_ABSTRACT := build/views/revb
 REVB_LANE_SYNTH_SDC := $(LANE_SDC)
 REVB_LANE_FLOORPLAN_SCRIPTS := flow/scripts/lane_revb_pdn.tcl flow/scripts/spare_cells.tcl
-REVB_LANE_CTS_SCRIPTS := flow/scripts/revb_cts_post.tcl flow/scripts/scan_reorder.tcl tools/cts_hold_repair.tcl
+REVB_CTS_SCRIPTS := flow/scripts/revb_cts_post.tcl flow/scripts/scan_reorder.tcl flow/scripts/spare_clock_off.tcl \
+	flow/scripts/spare_clock_on.tcl tools/cts_hold_repair.tcl
+REVB_LANE_CTS_SCRIPTS := $(REVB_CTS_SCRIPTS) flow/scripts/revb_cts_pre.tcl
 REVB_LANE_ROUTE_SCRIPTS := flow/scripts/lane_route_post.tcl flow/scripts/vt_recover.tcl tools/route_eco.tcl
 $(eval $(call lane_rules,REVB_LANE))
 
@@ -326,6 +328,7 @@ REVB_TOP_RESULTS := build/flow/top_revb/results/asap7/rawenc/revb
 REVB_TOP_LOGS := build/flow/top_revb/logs/asap7/rawenc/revb
 REVB_TOP_LANE := REVB_LANE
 REVB_TOP_FLOORPLAN_SCRIPTS := flow/scripts/top_revb_pdn.tcl flow/scripts/spare_cells.tcl
+REVB_TOP_CTS_SCRIPTS := $(REVB_CTS_SCRIPTS) flow/scripts/top_revb_cts_pre.tcl flow/scripts/top_revb_cts_post.tcl
 $(eval $(call top_rules,REVB_TOP))
 
 # Hand-off views of the top for each release: GDS, the layout tool's
