@@ -334,6 +334,154 @@ if {$plain} { fail "$plain flops without scan" }
 if {$loose} { fail "$loose scan flops on no chain" }
 if {$chains == $want && !$plain && !$loose} { pass "$chains chains hold every flop" }
 
+# spare cell groups, where the level's flow places them
+proc source_port {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} { return "" }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+if {[dict exists $settings SPARE_REGIONS]} {
+  set spare_kinds {
+    nand NAND2x1_ASAP7_75t_L  aoi AOI21x1_ASAP7_75t_L  tie_high TIEHIx1_ASAP7_75t_L  mux AO22x1_ASAP7_75t_L
+    nor NOR2x1_ASAP7_75t_L  oai OAI21x1_ASAP7_75t_L  inv_x1 INVx1_ASAP7_75t_L  inv_x4 INVx4_ASAP7_75t_L
+    tie_low TIELOx1_ASAP7_75t_L  buf_x2 BUFx2_ASAP7_75t_L  buf_x4 BUFx4_ASAP7_75t_L
+    clock_gate ICGx1_ASAP7_75t_L  flop SDFHx1_ASAP7_75t_L
+  }
+
+  # grid points, from the core and the placed tiles
+  set tile_boxes [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "rawenc_lane"} { $inst getBBox } else continue
+  }]
+  set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  if {[llength $tile_boxes]} {
+    set spare_band_low [tcl::mathfunc::max {*}[lmap box $tile_boxes { if {[$box yMin] < $core_middle} { $box yMax } else continue }]]
+    set spare_band_high [tcl::mathfunc::min {*}[lmap box $tile_boxes { if {[$box yMin] > $core_middle} { $box yMin } else continue }]]
+    set spare_west_end [tcl::mathfunc::min {*}[lmap box $tile_boxes { $box xMin }]]
+  }
+  set points {}
+  set grid_text {}
+  foreach region [setting SPARE_REGIONS] {columns rows} [setting SPARE_GRID] {
+    if {$region ne "core" && ![llength $tile_boxes]} { fail "spare region $region needs the tiles, and the level has none"; continue }
+    switch $region {
+      core      { set box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] }
+      band      { set box [list [$core xMin] $spare_band_low [$core xMax] $spare_band_high] }
+      northwest { set box [list [$core xMin] $spare_band_high $spare_west_end [$core yMax]] }
+      southwest { set box [list [$core xMin] [$core yMin] $spare_west_end $spare_band_low] }
+      default   { fail "unknown spare region $region"; continue }
+    }
+    if {![string is integer -strict $columns] || ![string is integer -strict $rows]} {
+      fail "SPARE_GRID gives no columns and rows for $region"
+      continue
+    }
+    lassign $box x0 y0 x1 y1
+    for {set j 0} {$j < $rows} {incr j} {
+      for {set i 0} {$i < $columns} {incr i} {
+        lappend points [list [expr {$x0 + ($i + 0.5) * ($x1 - $x0) / $columns}] [expr {$y0 + ($j + 0.5) * ($y1 - $y0) / $rows}]]
+      }
+    }
+    lappend grid_text "$region $columns x $rows"
+  }
+  set tolerance [setting SPARE_TOLERANCE]
+
+  # spare cells by group number and kind
+  set groups {}
+  set strays {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare* $name]} continue
+    if {[regexp {^spare_g(\d+)_(\w+)$} $name -> number kind] && [dict exists $spare_kinds $kind]} {
+      dict set groups [scan $number %d] $kind $inst
+    } else {
+      lappend strays $name
+    }
+  }
+
+  set missing {}
+  set wrong_kinds {}
+  set off_grid {}
+  set loose_cells {}
+  set untied {}
+  set loaded {}
+  set unclocked {}
+  set unenabled {}
+  set unchained {}
+  set count [llength $points]
+  foreach number [lsort -integer [dict keys $groups]] {
+    if {$number >= $count} { lappend strays [format "spare_g%02d" $number] }
+  }
+  for {set number 0} {$number < $count} {incr number} {
+    set group [format "spare_g%02d" $number]
+    if {![dict exists $groups $number]} { lappend missing $group; continue }
+    set cells [dict get $groups $number]
+    set kinds_found [lsort [dict keys $cells]]
+    if {$kinds_found ne [lsort [dict keys $spare_kinds]]} {
+      lappend wrong_kinds "$group has {$kinds_found}"
+      continue
+    }
+    dict for {kind inst} $cells {
+      if {[[$inst getMaster] getName] ne [dict get $spare_kinds $kind]} { lappend wrong_kinds "[$inst getName] is [[$inst getMaster] getName]" }
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { lappend loose_cells [$inst getName] }
+    }
+
+    # the group's box against its grid point
+    set boxes [lmap inst [dict values $cells] { $inst getBBox }]
+    set centre_x [expr {([tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]] + [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]) / 2.0}]
+    set centre_y [expr {([tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]] + [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]) / 2.0}]
+    lassign [lindex $points $number] point_x point_y
+    set dx [um [expr {$centre_x - $point_x}]]
+    set dy [um [expr {$centre_y - $point_y}]]
+    if {abs($dx) > $tolerance || abs($dy) > $tolerance} { lappend off_grid [format "%s by (%.2f, %.2f) um" $group $dx $dy] }
+
+    # inputs on the group's own tie cells, outputs unloaded
+    set ties [list [dict get $cells tie_low] [dict get $cells tie_high]]
+    dict for {kind inst} $cells {
+      if {$kind in {tie_low tie_high}} continue
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {$kind eq "flop" && $pin ne "D"} continue
+        if {[$iterm isOutputSignal]} {
+          if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} { lappend loaded "[$inst getName]/$pin" }
+          continue
+        }
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL" || [$driver getInst] ni $ties} { lappend untied "[$inst getName]/$pin" }
+      }
+    }
+
+    # the flop: the ungated clock, scan_en and a chain
+    set flop [dict get $cells flop]
+    if {[source_port [[$flop findITerm CLK] getNet]] ne "clk"} { lappend unclocked [$flop getName] }
+    if {[source_port [[$flop findITerm SE] getNet]] ne "scan_en"} { lappend unenabled [$flop getName] }
+    if {![dict exists $chained $flop]} { lappend unchained [$flop getName] }
+  }
+
+  set found [expr {$count - [llength $missing]}]
+  if {[llength $missing]} { fail "spare groups: $found of $count, [join $missing {, }] missing" }
+  if {[llength $strays]} { fail "[llength $strays] spare cells or groups outside the grid: [join [lrange $strays 0 5] {, }]" }
+  if {[llength $wrong_kinds]} { fail "spare groups of the wrong kinds: [join [lrange $wrong_kinds 0 5] {, }]" }
+  if {[llength $off_grid]} { fail "[llength $off_grid] spare groups over $tolerance um off their grid points: [join [lrange $off_grid 0 5] {, }]" }
+  if {[llength $loose_cells]} { fail "[llength $loose_cells] spare cells not fixed: [join [lrange $loose_cells 0 5] {, }]" }
+  if {[llength $untied]} { fail "[llength $untied] spare inputs not on their group's tie cells: [join [lrange $untied 0 5] {, }]" }
+  if {[llength $loaded]} { fail "[llength $loaded] spare outputs loaded: [join [lrange $loaded 0 5] {, }]" }
+  if {[llength $unclocked]} { fail "[llength $unclocked] spare flops not on the ungated clk: [join [lrange $unclocked 0 5] {, }]" }
+  if {[llength $unenabled]} { fail "[llength $unenabled] spare flops not on scan_en: [join [lrange $unenabled 0 5] {, }]" }
+  if {[llength $unchained]} { fail "[llength $unchained] spare flops on no chain: [join [lrange $unchained 0 5] {, }]" }
+  if {$count && $found == $count && ![llength $strays] && ![llength $wrong_kinds] && ![llength $off_grid] && ![llength $loose_cells]
+      && ![llength $untied] && ![llength $loaded] && ![llength $unclocked] && ![llength $unenabled] && ![llength $unchained]} {
+    pass "$count spare groups on the grid ([join $grid_text {, }]) within $tolerance um, fixed, tied, flops on clk, scan_en and a chain"
+  }
+  if {!$count} { fail "the spare grid has no points" }
+}
+
 if {[llength $failures]} {
   puts "check_floorplan: [llength $failures] failures"
   exit 1
