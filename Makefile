@@ -14,6 +14,10 @@ LANE_UNITS_NETLIST := build/synth/lane_units/rawenc_lane.v
 GRADE_LANE_SDC := constraints/rawenc_lane_1g2_func.sdc
 GRADE_LANE_NETLIST := build/synth/lane_1g2/rawenc_lane.v
 
+# revision B's lane, synthesized as released
+REVB_LANE_SDC := constraints/rawenc_lane_revb_func.sdc
+REVB_LANE_NETLIST := build/synth/lane_revb/rawenc_lane.v
+
 # top, with the lane as a black box
 TOP_RTL := $(filter-out $(LANE_UNITS:%=rtl/lane_%.v),$(sort $(wildcard rtl/*.v)))
 TOP_SDC := constraints/rawenc_func.sdc
@@ -36,6 +40,11 @@ ECO_RESULTS := build/flow/top/results/asap7/rawenc/eco
 GRADE_TOP_SDC := constraints/rawenc_1g2_func.sdc
 GRADE_TOP_NETLIST := build/synth/top_1g2/rawenc.v
 GRADE_TOP_RTL = $(ECO_TOP_RTL)
+
+# Revision B's top: release 1.1's patched RTL at 889 ps, laid out anew
+REVB_TOP_SDC := $(TOP_SDC)
+REVB_TOP_NETLIST := build/synth/top_revb/rawenc.v
+REVB_TOP_RTL = $(ECO_TOP_RTL)
 
 include tools/flow.mk
 
@@ -65,10 +74,15 @@ lane: gds-lane $(LANE_VIEWS)
 
 # The 1.2 GHz grade: its lane with the views for its top, and its top,
 # which flat timing at 833 ps judges each time it is laid out.
-.PHONY: lane-1g2 top-1g2
+.PHONY: lane-1g2 top-1g2 lane-revb top-revb
 lane-1g2: $(GRADE_LANE_RESULTS)/6_final.gds $(GRADE_LANE_RESULTS)/6_final_ss.rpt $(GRADE_LANE_RESULTS)/6_final_ff.rpt $(GRADE_LANE_VIEWS)
 top-1g2: $(GRADE_TOP_RESULTS)/6_final.gds $(GRADE_TOP_RESULTS)/6_final_ss.rpt $(GRADE_TOP_RESULTS)/6_final_ff.rpt \
 	build/flat/1g2/flat_ss.rpt build/flat/1g2/flat_ff.rpt
+
+# Revision B at 889 ps, its top judged by flat timing each time
+lane-revb: $(REVB_LANE_RESULTS)/6_final.gds $(REVB_LANE_RESULTS)/6_final_ss.rpt $(REVB_LANE_RESULTS)/6_final_ff.rpt $(REVB_LANE_VIEWS)
+top-revb: $(REVB_TOP_RESULTS)/6_final.gds $(REVB_TOP_RESULTS)/6_final_ss.rpt $(REVB_TOP_RESULTS)/6_final_ff.rpt \
+	build/flat/revb/flat_ss.rpt build/flat/revb/flat_ff.rpt
 
 cts-top: $(TOP_RESULTS)/4_cts_timing.rpt
 route-top: $(TOP_RESULTS)/5_1_grt_timing.rpt $(TOP_RESULTS)/5_route.odb
@@ -86,22 +100,27 @@ eco: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final_ss.rpt $(ECO_RESULTS)/6_f
 TOP_VIEW_CHECK := build/check/views
 ECO_VIEW_CHECK := build/check/views/eco
 GRADE_TOP_VIEW_CHECK := build/check/views/1g2
+REVB_TOP_VIEW_CHECK := build/check/views/revb
 
 # The tiles, constraints and flow settings of each release. The grade has
 # its own lane, whose netlist and extraction go beside its views.
 TOP_LANE_VIEWS_DIR := $(LANE_ABSTRACT)
 ECO_LANE_VIEWS_DIR := $(LANE_ABSTRACT)
 GRADE_TOP_LANE_VIEWS_DIR := $(GRADE_LANE_ABSTRACT)
+REVB_TOP_LANE_VIEWS_DIR := $(REVB_LANE_ABSTRACT)
 TOP_SDC_STEM := constraints/rawenc
 ECO_SDC_STEM := constraints/rawenc
 GRADE_TOP_SDC_STEM := constraints/rawenc_1g2
+REVB_TOP_SDC_STEM := constraints/rawenc
 ECO_CONFIG := $(TOP_CONFIG)
 TOP_LANE_BUILD := LANE
 TOP_PERIOD_PS := 889
 ECO_PERIOD_PS := 889
 GRADE_TOP_PERIOD_PS := 833
+REVB_TOP_PERIOD_PS := 889
 ECO_LANE_BUILD := LANE
 GRADE_TOP_LANE_BUILD := GRADE_LANE
+REVB_TOP_LANE_BUILD := REVB_LANE
 
 lane_handoff = $($(1)_LANE_VIEWS_DIR)/rawenc_lane.v $($(1)_LANE_VIEWS_DIR)/rawenc_lane.spef
 lane_views = $($($(1)_LANE_BUILD)_VIEWS)
@@ -109,8 +128,8 @@ handoff = $(foreach view,.gds .lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc
 views: $(foreach release,$(RELEASES),$(call lane_views,$(release)) $(call lane_handoff,$(release)) $(call handoff,$(release))) views-check
 
 # each lane's netlist, and the extraction that its SS view was written from
-$(foreach lane,LANE GRADE_LANE,$(eval $($(lane)_ABSTRACT)/rawenc_lane.v: $($(lane)_RESULTS)/6_final.v ; cp $$< $$@))
-$(foreach lane,LANE GRADE_LANE,$(eval $($(lane)_ABSTRACT)/rawenc_lane.spef: $($(lane)_ABSTRACT)/rawenc_lane_ss.lib ; cp $($(lane)_ABSTRACT)/rawenc_lane_ss.spef $$@))
+$(foreach lane,LANE GRADE_LANE REVB_LANE,$(eval $($(lane)_ABSTRACT)/rawenc_lane.v: $($(lane)_RESULTS)/6_final.v ; cp $$< $$@))
+$(foreach lane,LANE GRADE_LANE REVB_LANE,$(eval $($(lane)_ABSTRACT)/rawenc_lane.spef: $($(lane)_ABSTRACT)/rawenc_lane_ss.lib ; cp $($(lane)_ABSTRACT)/rawenc_lane_ss.spef $$@))
 
 view_lefs = $(CELL_LEFS) $(SRAM_LEFS) $($(1)_LANE_VIEWS_DIR)/rawenc_lane.lef
 view_network = $($(1)_VIEWS).v $($(1)_VIEWS).spef $(call lane_views,$(1))
@@ -164,6 +183,11 @@ views-check: $(foreach release,$(RELEASES),$(call view_check_inputs,$(release)))
 	$(foreach release,$(RELEASES),$(call views_check,$(release)) || status=1;) \
 	exit $$status
 
+# revision B's views alone, read back
+.PHONY: views-revb
+views-revb: $(call view_check_inputs,REVB_TOP)
+	$(call views_check,REVB_TOP)
+
 # A copy of release 1.0's LEF with in_valid moved to the north edge, which
 # the check must refuse for that pin.
 views-check-bad: $(call view_check_inputs,TOP) scripts/break_lef_pin.py
@@ -207,6 +231,26 @@ $(GRADE_DESIGN): $(ECO_DESIGN) scripts/grade_design.py Makefile
 
 .PHONY: grade-rtl
 grade-rtl: $(GRADE_LANE_DESIGN) $(GRADE_DESIGN)
+
+# Revision B's design files: release 1.1's at 889 ps with revision B's flow
+# settings. The lane's bench reads release 1.1's top and SRAM models with
+# the clock gate check.
+REVB_PERIOD_NS := 0.889
+REVB_LANE_DESIGN := build/revb/rawenc_lane.json
+REVB_DESIGN := build/revb/design.json
+
+$(REVB_LANE_DESIGN): designs/rawenc_lane.json $(ECO_RTL_DIR)/.patched scripts/grade_design.py Makefile
+	mkdir -p $(@D)
+	python3 scripts/grade_design.py $< $@ --period-ns $(REVB_PERIOD_NS) --bench-rtl $(ECO_RTL_DIR) \
+	  --models eco/models --define SRAM_CLOCK_CHECK --flow-config $(REVB_LANE_CONFIG) --flow-sdc $(REVB_LANE_SDC)
+
+$(REVB_DESIGN): $(ECO_DESIGN) scripts/grade_design.py Makefile
+	mkdir -p $(@D)
+	python3 scripts/grade_design.py $< $@ --period-ns $(REVB_PERIOD_NS) \
+	  --flow-config $(REVB_TOP_CONFIG) --flow-sdc $(REVB_TOP_SDC)
+
+.PHONY: revb-rtl
+revb-rtl: $(REVB_LANE_DESIGN) $(REVB_DESIGN)
 
 # Two copies of the patched RTL with a broken SRAM clock gate, which the
 # SRAM models must refuse: the gate enable tied high, and the enable one
@@ -339,16 +383,19 @@ eco-check-test-mode: build/eco/test_mode/model/bench build/eco/test_mode_bad/mod
 # target fails if any of them failed. SIGNOFF_FLAGS=--release runs the
 # release bars.
 SIGNOFF_FLAGS ?=
-signoff: lane top eco eco-rtl lane-1g2 top-1g2 grade-rtl
+signoff: lane top eco eco-rtl lane-1g2 top-1g2 grade-rtl lane-revb top-revb revb-rtl
 	status=0; \
 	signoff run signoff/rawenc_lane.toml $(SIGNOFF_FLAGS) -j 8 --out build/signoff/rawenc_lane || status=1; \
 	signoff run signoff/rawenc.toml $(SIGNOFF_FLAGS) -j 8 --out build/signoff/rawenc || status=1; \
 	signoff run signoff/rawenc_eco.toml $(SIGNOFF_FLAGS) -j 8 --out build/signoff/rawenc_eco || status=1; \
 	signoff run signoff/rawenc_lane_1g2.toml $(SIGNOFF_FLAGS) -j 8 --out build/signoff/rawenc_lane_1g2 || status=1; \
 	signoff run signoff/rawenc_1g2.toml $(SIGNOFF_FLAGS) -j 8 --out build/signoff/rawenc_1g2 || status=1; \
+	signoff run signoff/rawenc_lane_revb.toml $(SIGNOFF_FLAGS) -j 8 --out build/signoff/rawenc_lane_revb || status=1; \
+	signoff run signoff/rawenc_revb.toml $(SIGNOFF_FLAGS) -j 8 --out build/signoff/rawenc_revb || status=1; \
 	$(MAKE) --no-print-directory round-trip reset-xcheck flat-timing vt-share scan-shift-lane scan-shift-top || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck-eco flat-timing-eco vt-share-eco scan-shift-eco || status=1; \
 	$(MAKE) --no-print-directory checks-1g2 || status=1; \
+	$(MAKE) --no-print-directory checks-revb || status=1; \
 	exit $$status
 
 # own checks on the final netlists
@@ -419,6 +466,25 @@ check-floorplan-lane-1g2: $(GRADE_LANE_DEF)
 check-floorplan-top-1g2: $(GRADE_TOP_LEGAL_DEF)
 	$(call check_floorplan,top,$(GRADE_TOP_LEGAL_DEF),$(CELL_LEFS) $(SRAM_LEFS) $(GRADE_LANE_ABSTRACT)/rawenc_lane.lef,$(GRADE_TOP_CONFIG))
 
+# The same checks on revision B: its netlists with the spare flops on the
+# chains, flat timing at 889 ps, its floorplans with the spare grid, and the
+# flow's added cells by class. Release 1.1's RTL checks run above.
+.PHONY: checks-revb flat-timing-revb vt-share-revb scan-shift-lane-revb scan-shift-revb
+checks-revb: flat-timing-revb vt-share-revb scan-shift-lane-revb scan-shift-revb \
+	check-floorplan-lane-revb check-floorplan-top-revb added-cells-revb
+
+flat-timing-revb: build/flat/revb/flat_ss.rpt build/flat/revb/flat_ff.rpt
+
+vt-share-revb: $(REVB_LANE_RESULTS)/6_final.v $(REVB_TOP_RESULTS)/6_final.v
+	tclsh scripts/vt_share.tcl $(REVB_LANE_RESULTS)/6_final.v
+	tclsh scripts/vt_share.tcl $(REVB_TOP_RESULTS)/6_final.v
+
+scan-shift-lane-revb: $(REVB_LANE_RESULTS)/6_final.v
+	OUT=build/scan/revb_lane $(scan_shift) lane $<
+
+scan-shift-revb: $(REVB_TOP_RESULTS)/6_final.v $(REVB_LANE_RESULTS)/6_final.v
+	OUT=build/scan/revb SRAM_MODELS='eco/models/fakeram*.v' SIM_DEFINES=-DSRAM_CLOCK_CHECK $(scan_shift) top $^
+
 # The grade's routed levels against a 760 ps clock, at which flat timing
 # must fail.
 FLAT_BAD := build/flat/bad
@@ -482,7 +548,7 @@ define picture
 	test $$(stat -c %s $(3)) -lt 204800 || (echo "$(3) is over 200 KB"; exit 1)
 endef
 
-pictures: runs/rawenc_lane.png runs/rawenc.png runs/rawenc_1g2.png
+pictures: runs/rawenc_lane.png runs/rawenc.png runs/rawenc_1g2.png runs/rawenc_revb.png
 
 runs/rawenc_lane.png: $(LANE_RESULTS)/6_final.def scripts/picture.tcl
 	$(call picture,$<,$(CELL_LEFS),build/pictures/rawenc_lane.png,360)
@@ -496,6 +562,10 @@ runs/rawenc_1g2.png: $(GRADE_TOP_RESULTS)/6_final.def scripts/picture.tcl
 	$(call picture,$<,$(CELL_LEFS) $(SRAM_LEFS) $(GRADE_LANE_ABSTRACT)/rawenc_lane.lef,build/pictures/rawenc_1g2.png,480)
 	cp build/pictures/rawenc_1g2.png $@
 
+runs/rawenc_revb.png: $(REVB_TOP_RESULTS)/6_final.def scripts/picture.tcl
+	$(call picture,$<,$(CELL_LEFS) $(SRAM_LEFS) $(REVB_LANE_ABSTRACT)/rawenc_lane.lef,build/pictures/rawenc_revb.png,480)
+	cp build/pictures/rawenc_revb.png $@
+
 # figures and sign-off lines of each level for the run records
 excerpts:
 	mkdir -p build/excerpts
@@ -504,6 +574,8 @@ excerpts:
 	python3 scripts/excerpts.py rawenc_eco $(ECO_RESULTS) build/flow/top build/signoff/rawenc_eco > build/excerpts/rawenc_eco.txt
 	python3 scripts/excerpts.py rawenc_lane_1g2 $(GRADE_LANE_RESULTS) build/flow/lane_1g2 build/signoff/rawenc_lane_1g2 > build/excerpts/rawenc_lane_1g2.txt
 	python3 scripts/excerpts.py rawenc_1g2 $(GRADE_TOP_RESULTS) build/flow/top_1g2 build/signoff/rawenc_1g2 > build/excerpts/rawenc_1g2.txt
+	python3 scripts/excerpts.py rawenc_lane_revb $(REVB_LANE_RESULTS) build/flow/lane_revb build/signoff/rawenc_lane_revb > build/excerpts/rawenc_lane_revb.txt
+	python3 scripts/excerpts.py rawenc_revb $(REVB_TOP_RESULTS) build/flow/top_revb build/signoff/rawenc_revb > build/excerpts/rawenc_revb.txt
 
 # floorplan and scan targets of a placed level
 check_floorplan = LEVEL=$(1) DEF=$(2) CONFIG=$(or $(4),flow/$(1)/config.mk) LEF_FILES='$(3)' \
@@ -575,6 +647,23 @@ ci-groups-1g2: $(GRADE_LANE_DESIGN) $(GRADE_DESIGN)
 	signoff run signoff/rawenc_lane_1g2.toml --only lock,design -j 2 --out build/signoff/ci_lane_1g2
 	signoff run signoff/rawenc_1g2.toml --only lock,design -j 2 --out build/signoff/ci_1g2
 
+# Revision B: its lane placed at 889 ps with the floorplan check and early
+# run, and its top placed on its lane's views with the same.
+.PHONY: ci-groups-revb ci-flow-revb ci-top-flow-revb early-lane-revb early-top-revb
+ci-groups-revb: $(REVB_LANE_DESIGN) $(REVB_DESIGN)
+	signoff run signoff/rawenc_lane_revb.toml --only lock,design -j 2 --out build/signoff/ci_lane_revb
+	signoff run signoff/rawenc_revb.toml --only lock,design -j 2 --out build/signoff/ci_revb
+
+ci-flow-revb: $(REVB_LANE_RESULTS)/3_3_place_gp_timing.rpt check-floorplan-lane-revb early-lane-revb
+
+ci-top-flow-revb: check-floorplan-top-revb early-top-revb
+
+early-lane-revb: $(REVB_LANE_DEF) $(REVB_LANE_DESIGN)
+	signoff run signoff/rawenc_lane_revb.toml --early $(REVB_LANE_DEF) -j 6 --out build/signoff/rawenc_lane_revb.early
+
+early-top-revb: $(REVB_TOP_DEF) $(REVB_DESIGN) $(REVB_LANE_VIEWS)
+	signoff run signoff/rawenc_revb.toml --early $(REVB_TOP_DEF) -j 6 --out build/signoff/rawenc_revb.early
+
 model-selftest:
 	python3 model/rawenc_model.py --selftest
 
@@ -585,7 +674,8 @@ model-selftest:
 # step at a time, and every step runs even after one has failed.
 CI_JOBS := 6
 CI_STEPS := ci-groups-top ci-groups-eco ci-flow ci-top-flow early-eco ci-groups-lane model-selftest round-trip reset-xcheck \
-	eco-check-bad eco-check-test-mode check-floorplan-bad ci-groups-1g2 ci-flow-1g2 ci-top-flow-1g2 edge-grid edge-grid-bad
+	eco-check-bad eco-check-test-mode check-floorplan-bad ci-groups-1g2 ci-flow-1g2 ci-top-flow-1g2 edge-grid edge-grid-bad \
+	ci-groups-revb ci-flow-revb ci-top-flow-revb check-floorplan-spare-bad
 
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target --keep-going $(CI_STEPS)
@@ -671,3 +761,135 @@ triage-bad: scripts/slack_triage.py scripts/boundary_gap.py
 	printf '{"kind": "in", "start": "u_rate.scale_valid$$_DFF_P_", "report": {"checks": [ {\n' > $(TRIAGE_BAD)/model/model.json
 	! python3 scripts/boundary_gap.py $(TRIAGE_BAD)/model $(TRIAGE_BAD)/model > $(TRIAGE_BAD)/model.log
 	grep 'FAIL: .*model.json:1: unparsed record' $(TRIAGE_BAD)/model.log
+
+# diagnosis of added cells
+# Cells that the flow added to a routed level, by kind, its hold buffer
+# chains classed at FF, and its repair and SLVT cells timed at SS, each
+# corner in a session of its own. The targets read a finished layout and
+# never build one, so a missing file fails the run. LEVEL is lane or top.
+# RESULTS (the folder of 6_final.odb and 6_final.spef), ADDED_NETLISTS
+# (synthesis, first netlist first), ADDED_SDC, ADDED_FAST_LIBS,
+# ADDED_SLOW_LIBS and ADDED_OUT name another layout, such as revision B's.
+# The summary gives the hold buffers that each class would need at each
+# of ADDED_MARGINS (ps beyond the constraints' 8 ps uncertainty).
+ADDED_CELLS := build/added_cells
+ADDED_MARGINS ?= 0,0.6,2.8,6.1,8,10
+LEVEL ?= lane
+ifeq ($(LEVEL),top)
+RESULTS ?= $(ECO_RESULTS)
+ADDED_NETLISTS ?= $(TOP_NETLIST) $(ECO_NETLIST)
+ADDED_SDC ?= $(TOP_SDC)
+ADDED_FAST_LIBS ?= $(TOP_FAST_LIBS)
+ADDED_SLOW_LIBS ?= $(TOP_TIMING_LIBS)
+else
+RESULTS ?= $(LANE_RESULTS)
+ADDED_NETLISTS ?= $(LANE_NETLIST)
+ADDED_SDC ?= $(LANE_SDC)
+ADDED_FAST_LIBS ?= $(FAST_LIBS)
+ADDED_SLOW_LIBS ?= $(SLOW_LIBS)
+endif
+ADDED_SPEF ?= $(RESULTS)/6_final.spef
+ADDED_OUT ?= $(ADDED_CELLS)/$(LEVEL)
+
+# $(call added_cells_session,OUT,CORNER,LIBS,ODB,SPEF,SDC)
+define added_cells_session
+	LIB_FILES='$(3)' ODB=$(4) SPEF=$(5) SDC=$(6) CORNER=$(2) SYNTH_CELLS=$(1)/synthesized.tsv OUT=$(1)/$(2).tsv \
+	  $(STA) -exit -threads 4 scripts/added_cells.tcl > $(1)/$(2).log 2>&1 \
+	  || (tail -5 $(1)/$(2).log; echo "added_cells: FAIL: the $(2) session stopped, see $(1)/$(2).log"; exit 1)
+	grep -h '^added_cells:' $(1)/$(2).log
+endef
+
+# $(call added_cells,OUT,NETLISTS,ODB,SPEF,SDC,FAST_LIBS,SLOW_LIBS)
+define added_cells
+	rm -rf $(1)
+	mkdir -p $(1)
+	python3 scripts/added_cells.py cells $(1)/synthesized.tsv $(2)
+	$(call added_cells_session,$(1),FF,$(6),$(3),$(4),$(5))
+	$(call added_cells_session,$(1),SS,$(7),$(3),$(4),$(5))
+	python3 scripts/added_cells.py summary $(1)/synthesized.tsv $(1)/FF.tsv $(1)/SS.tsv --margins $(ADDED_MARGINS) \
+	  --table $(1)/table.tsv > $(1)/summary.txt || (cat $(1)/summary.txt; exit 1)
+	cat $(1)/summary.txt
+endef
+
+.PHONY: added-cells added-cells-lane added-cells-top added-cells-bad added-cells-revb
+
+# revision B's two routed levels, for the hold buffers by class
+added-cells-revb: $(REVB_LANE_RESULTS)/6_final.odb $(REVB_TOP_RESULTS)/6_final.odb
+	$(call added_cells,$(ADDED_CELLS)/lane_revb,$(REVB_LANE_NETLIST),$(REVB_LANE_RESULTS)/6_final.odb,$(REVB_LANE_RESULTS)/6_final.spef,$(REVB_LANE_SDC),$(FAST_LIBS),$(SLOW_LIBS))
+	$(call added_cells,$(ADDED_CELLS)/top_revb,$(REVB_TOP_NETLIST),$(REVB_TOP_RESULTS)/6_final.odb,$(REVB_TOP_RESULTS)/6_final.spef,$(REVB_TOP_SDC),$(REVB_TOP_FAST_LIBS),$(REVB_TOP_TIMING_LIBS))
+added-cells: scripts/added_cells.tcl scripts/added_cells.py
+	$(call added_cells,$(ADDED_OUT),$(ADDED_NETLISTS),$(RESULTS)/6_final.odb,$(ADDED_SPEF),$(ADDED_SDC),$(ADDED_FAST_LIBS),$(ADDED_SLOW_LIBS))
+
+# the released lane (lane-route-3) and release 1.1's top (top-eco-2)
+added-cells-lane: scripts/added_cells.tcl scripts/added_cells.py
+	$(call added_cells,$(ADDED_CELLS)/lane,$(LANE_NETLIST),$(LANE_RESULTS)/6_final.odb,$(LANE_RESULTS)/6_final.spef,$(LANE_SDC),$(FAST_LIBS),$(SLOW_LIBS))
+
+added-cells-top: scripts/added_cells.tcl scripts/added_cells.py
+	$(call added_cells,$(ADDED_CELLS)/top,$(TOP_NETLIST) $(ECO_NETLIST),$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef,$(TOP_SDC),$(TOP_FAST_LIBS),$(TOP_TIMING_LIBS))
+
+# Two cut copies that the run must refuse: the lane's extraction and its
+# synthesized netlist, each stopped a third of the way through.
+ADDED_BAD := $(ADDED_CELLS)/bad
+added-cells-bad: scripts/added_cells.tcl scripts/added_cells.py
+	rm -rf $(ADDED_BAD)
+	mkdir -p $(ADDED_BAD)
+	head -n $$(( $$(wc -l < $(LANE_RESULTS)/6_final.spef) / 3 )) $(LANE_RESULTS)/6_final.spef > $(ADDED_BAD)/cut.spef
+	head -n $$(( $$(wc -l < $(LANE_NETLIST)) / 3 )) $(LANE_NETLIST) > $(ADDED_BAD)/cut.v
+	! $(MAKE) --no-print-directory added-cells LEVEL=lane ADDED_SPEF=$(ADDED_BAD)/cut.spef ADDED_OUT=$(ADDED_BAD)/spef \
+	  > $(ADDED_BAD)/spef.log 2>&1
+	grep '^added_cells: FAIL: ' $(ADDED_BAD)/spef.log
+	! $(MAKE) --no-print-directory added-cells LEVEL=lane ADDED_NETLISTS=$(ADDED_BAD)/cut.v ADDED_OUT=$(ADDED_BAD)/netlist \
+	  > $(ADDED_BAD)/netlist.log 2>&1
+	grep '^added_cells: FAIL: ' $(ADDED_BAD)/netlist.log
+
+# spare cells
+.PHONY: check-floorplan-lane-revb check-floorplan-top-revb check-floorplan-spare-bad spare-table
+check-floorplan-lane-revb: $(REVB_LANE_DEF)
+	$(call check_floorplan,lane,$(REVB_LANE_DEF),$(CELL_LEFS),$(REVB_LANE_CONFIG))
+
+check-floorplan-top-revb: $(REVB_TOP_LEGAL_DEF)
+	$(call check_floorplan,top,$(REVB_TOP_LEGAL_DEF),$(CELL_LEFS) $(SRAM_LEFS) $(REVB_LANE_ABSTRACT)/rawenc_lane.lef,$(REVB_TOP_CONFIG))
+
+# A copy of revision B's placed lane without spare group 12, its flop's
+# chain closed around the gap, which the check must refuse.
+SPARE_BAD := build/check/spare
+check-floorplan-spare-bad: $(REVB_LANE_DEF) scripts/drop_spare_group.py
+	mkdir -p $(SPARE_BAD)
+	python3 scripts/drop_spare_group.py $(REVB_LANE_DEF) $(SPARE_BAD)/lane_revb.def --group 12
+	! $(call check_floorplan,lane,$(SPARE_BAD)/lane_revb.def,$(CELL_LEFS),$(REVB_LANE_CONFIG)) > $(SPARE_BAD)/check.log 2>&1
+	grep '^FAIL: spare groups: 24 of 25, spare_g12 missing$$' $(SPARE_BAD)/check.log
+
+# the integration table of spare cells, from both routed levels
+spare-table: $(REVB_LANE_RESULTS)/6_final.def $(REVB_TOP_RESULTS)/6_final.def scripts/spare_table.py
+	python3 scripts/spare_table.py --lane $(REVB_LANE_RESULTS)/6_final.def --top $(REVB_TOP_RESULTS)/6_final.def --out doc/spare_cells.rst
+
+# tile hold offset
+# Hold slack at FF of every tile endpoint, timed flat with revision B's
+# top and its tile alone, each endpoint's difference summed up. The flat
+# session lists endpoints under 40 ps and the tile's under 60 ps, so that
+# every flat endpoint finds its pair.
+HOLD_OFFSET := build/hold_offset
+
+# $(call tile_hold_session,MODE,LIMIT,SETTINGS)
+define tile_hold_session
+	mkdir -p $(HOLD_OFFSET)
+	MODE=$(1) SLACK_LIMIT=$(2) OUT=$(HOLD_OFFSET)/$(1).txt $(3) \
+	  $(STA) -exit -threads 4 scripts/tile_hold_offset.tcl > $(HOLD_OFFSET)/$(1).log 2>&1 || (tail -5 $(HOLD_OFFSET)/$(1).log; exit 1)
+	grep -h '^tile_hold_offset:' $(HOLD_OFFSET)/$(1).log
+endef
+
+.PHONY: hold-offset hold-offset-bad
+hold-offset: $(REVB_FLAT_INPUTS) scripts/tile_hold_offset.tcl scripts/tile_hold_offset.py
+	$(call tile_hold_session,lane,60,LIB_FILES='$(FAST_LIBS)' LANE_NETLIST=$(REVB_LANE_RESULTS)/6_final.v \
+	  LANE_SPEF=$(REVB_LANE_RESULTS)/6_final.spef SDC=$(REVB_LANE_SDC))
+	$(call tile_hold_session,flat,40,LIB_FILES='$(FAST_LIBS) $(SRAM_LIBS)' TOP_NETLIST=$(REVB_TOP_RESULTS)/6_final.v \
+	  LANE_NETLIST=$(REVB_LANE_RESULTS)/6_final.v TOP_SPEF=$(REVB_TOP_RESULTS)/6_final.spef \
+	  LANE_SPEF=$(REVB_LANE_RESULTS)/6_final.spef SDC=$(REVB_TOP_SDC))
+	python3 scripts/tile_hold_offset.py $(HOLD_OFFSET)/lane.txt $(HOLD_OFFSET)/flat.txt --flat-limit 40
+
+# The tile's list cut in the middle of a line, which the reader must refuse.
+hold-offset-bad: scripts/tile_hold_offset.py
+	head -c 2000 $(HOLD_OFFSET)/lane.txt > $(HOLD_OFFSET)/cut.txt
+	! python3 scripts/tile_hold_offset.py $(HOLD_OFFSET)/cut.txt $(HOLD_OFFSET)/flat.txt --flat-limit 40 > $(HOLD_OFFSET)/cut.log
+	cat $(HOLD_OFFSET)/cut.log
+	grep -q 'FAIL: .*cut.txt:[0-9]*: unparsed line' $(HOLD_OFFSET)/cut.log

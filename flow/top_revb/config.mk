@@ -1,0 +1,35 @@
+# RAW encoder top, revision B: release 1.1's RTL at 889 ps on revision B's
+# tiles, in release 1.1's floorplan
+
+include flow/top/config.mk
+
+export WORK_HOME = build/flow/top_revb
+export FLOW_VARIANT = revb
+
+# revision B's tiles
+LANE_VIEW = build/views/revb/rawenc_lane
+export ADDITIONAL_GDS = build/flow/lane_revb/results/asap7/rawenc_lane/revb/6_final.gds
+
+# floorplan: spare cell groups in the central band (9 x 2) and the west
+# region (1 x 3 north and south), placed and fixed after the taps
+export PDN_TCL = flow/scripts/top_revb_pdn.tcl
+export SPARE_REGIONS = band northwest southwest
+export SPARE_GRID = 9 2 1 3 1 3
+export SPARE_TOLERANCE = 3
+
+# clock tree: gates whose registers exchange data on one net, the merger on
+# one branch, each SRAM gate tapped early enough for the macro's input
+# hold, and the spare flops on their nearest leaf. The larger gate drives
+# the SRAM's 25 fF clock pin about 10 ps sooner, which the staging SRAM
+# in the north-west corner needs.
+export PRE_CTS_TCL = flow/scripts/top_revb_cts_pre.tcl
+export POST_CTS_TCL = flow/scripts/top_revb_cts_post.tcl
+export SRAM_GATE_MASTER = ICGx8DC_ASAP7_75t_L
+
+# repair: the specification's 8 ps of hold uncertainty is the margin, and
+# the flow adds only the offset between its extraction and sign-off's at
+# FF, 2.8 ps at most over releases 1.0, 1.1 and 1.2 (runs top-eco-2,
+# grade-1 and grade-2)
+export HOLD_SLACK_MARGIN = 3
+export CTS_HOLD_REPAIR_TCL = tools/cts_hold_repair.tcl
+export ROUTED_HOLD_MARGIN = 3
