@@ -42,6 +42,10 @@ release-1.2     all five     release     +29.6,   0      +9.6,     0, 3, 0,    0
                                          +62.7,          +3.0,                         5,671,
                                          +31.5,          +9.3,                         5,604,
                                          +37.7           +9.0                          5,826
+revb-diagnosis  both         diagnosis   n/a      n/a    n/a       n/a         n/a     n/a
+revb-1          rawenc_lane  sign-off    +29.8    0      +8.4      0           0       5,286
+revb-2          both, rev.   sign-off    +19.3,   0      +0.6,     0, 3        0       5,290,
+                B                        +67.0           +2.4                          5,625
 flat-2          both         flat        +24.3    0      +6.9      n/a         n/a     n/a
 flat-1          both         flat        +24.3    0      +4.1      n/a         n/a     n/a
 ==============  ===========  ==========  =======  =====  ========  ==========  ======  ===========
