@@ -497,6 +497,88 @@ longest parallel M7 runs again pair scan ports in the centre channel
 ``scan_in[25]`` and ``scan_in[31]``) and then the staging SRAMs' read and
 write data in the west region (up to 45.8 um).
 
+Revision B
+----------
+
+Revision B is the same block at the same pins and period as release 1.1,
+laid out again from release 1.1's RTL with fewer hold buffers and with
+spare cells for metal-only fixes (runs revb-diagnosis, revb-1 and
+revb-2). It is not signed off: both levels miss their power goals, and
+its views' read-back differs from the flow by 1.6 ps in setup. The SoC
+should keep release 1.1 until a release of revision B is made. The
+figures below are revb-2's, and ``make views-revb`` writes its views
+into ``build/views/revb/`` under the same names as above, with its own
+tile views beside them.
+
+======================================  ====================  ====================
+Figure                                  Release 1.1           Revision B
+======================================  ====================  ====================
+Setup, func, SS, at sign-off            +62.7 ps              +67.0 ps
+Hold, func, FF, at sign-off             +3.0 ps               +2.4 ps
+Hold buffers, top / a tile              1,495 / 3,671         374 / 388
+Spare cells, top / a tile               none                  312 / 325
+Power, workload, TT, ``power_mw``       127.7 mW              130.1 mW
+A tile, workload, TT                    9.26 mW               9.53 mW
+Static IR drop of the top, VDD / VSS    0.70% / 0.71%         0.70% / 0.72%
+Mean arrival of ``clk``, hand-off       428.0 / 255.0 ps      433.2 / 253.9 ps
+constraints, SS / FF
+``clk`` insertion, Liberty, SS          282.0 to 443.4 ps     250.6 to 438.7 ps
+``clk`` insertion, Liberty, FF          170.5 to 271.0 ps     150.5 to 256.8 ps
+``ring_clk`` insertion, SS / FF         227.9 to 243.6 /      230.1 to 243.8 /
+                                        138.1 to 148.7 ps     138.8 to 149.6 ps
+Views read back, setup / hold           +55.0 / +5.8 ps       +60.0 / +3.2 ps
+======================================  ====================  ====================
+
+The insertion delays are read as in the Clocks section. The SRAM clock
+gates now sit early in the tree, so the shortest ``clk`` path is 31 ps
+shorter at SS than in release 1.1. Because both levels were laid out
+again, every port arc moved. At the smallest slew and load, against
+release 1.1's views (``scripts/liberty_arcs.py``), the functional ports'
+arcs moved as follows:
+
+=======================================  =====================  =====================
+Arc                                      SS                     FF
+=======================================  =====================  =====================
+``in_data``, setup / hold check          -12.8 to +3.3 /        -1.0 to +7.3 /
+                                         -1.6 to +14.4 ps       -7.0 to -1.0 ps
+``in_valid``, setup / hold check         -59.2 / +48.5 ps       -25.8 / +22.8 ps
+``in_ready``, clock to output            -61.6 to +76.0 ps      -39.9 to +39.1 ps
+``out_data``, clock to output            -119.1 to +52.0 ps     -65.7 to +19.9 ps
+``out_valid``, clock to output           +26.6 to +62.9 ps      +9.1 to +25.7 ps
+``out_ready``, hold check                +36.5 ps               +20.2 ps
+``ring_update``, setup check             +102.5 ps              +54.9 ps
+=======================================  =====================  =====================
+
+Each clock-to-output arc has a late and an early group, and the ranges
+cover both. The port budgets of the specification still hold, since
+sign-off counts them from the mean arrival, which moved by 5.2 ps at SS.
+
+Power. The sign-off figure ``power_mw`` is the power of the top's own
+cells on the workload at TT, plus each tile at the power of its own run,
+plus the SRAMs' Liberty power, plus the specification's 6 mW for each
+fakeram_256x128 and 3 mW for each fakeram7_128x64 (36 mW in all). Those
+6 and 3 mW are the specification's figures for IR drop, so ``power_mw``
+counts each SRAM twice. With each SRAM counted once, at its typical-only
+view's power (5.93 mW for the ten), release 1.1 draws 91.7 mW and
+revision B 94.1 mW, both estimates. The SoC should budget the SRAMs from
+the real memories' data.
+
+Spare cells. Each tile holds 25 spare groups on a 5 x 5 grid over its
+core, and the top 24 in its band and west region, 13 cells to a group.
+The `spare cell table <spare_cells.rst>`_, which ``make spare-table``
+writes from the routed layouts, gives their kinds, names, places and the
+chain and position of each spare flop. A metal-only fix takes its gates
+from the nearest group. The spare flops shift with their chains, so scan
+patterns count them, and their clock gate's clock pin is tied low.
+
+Hold and crosstalk. Hold is repaired to the specification's 8 ps of
+uncertainty plus the measured offset between the flow's extraction and
+sign-off's (1 ps in a tile, 3 ps at the top). Revision B's hold slack at
+sign-off is therefore smaller than release 1.1's: +0.6 ps in a tile and
++2.4 ps at the top, on sign-off's own extraction. Crosstalk was not
+analysed for revision B, as for the releases, and the Crosstalk section
+above applies to it.
+
 Estimates and open items
 ------------------------
 
