@@ -110,7 +110,8 @@ CTS_SCRIPTS := flow/scripts/clock_wires.tcl flow/scripts/cts_repair.tcl
 # the stage that it touches. $(call lane_rules,PREFIX)
 define lane_rules
 $(1)_DEF := $$($(1)_RESULTS)/3_3_place_gp.def
-$(1)_ORFS = $$(ORFS) DESIGN_CONFIG=$$($(1)_CONFIG) SYNTH_NETLIST_FILES=$$(abspath $$($(1)_NETLIST)) VERILOG_FILES='$$(LANE_RTL)'
+$(1)_CLOCK_TREE ?= $$(CLOCK_TREE)
+$(1)_ORFS = $$(ORFS) CTS_ARGS='$$($(1)_CLOCK_TREE)' DESIGN_CONFIG=$$($(1)_CONFIG) SYNTH_NETLIST_FILES=$$(abspath $$($(1)_NETLIST)) VERILOG_FILES='$$(LANE_RTL)'
 
 $(1)_SYNTH_SDC ?= $$($(1)_SDC)
 $$($(1)_NETLIST): $$(LANE_RTL) $$($(1)_SYNTH_SDC) tools/synth.tcl
@@ -217,6 +218,21 @@ REVB_CTS_SCRIPTS := flow/scripts/revb_cts_post.tcl flow/scripts/scan_reorder.tcl
 	flow/scripts/spare_clock_on.tcl tools/cts_hold_repair.tcl
 REVB_LANE_CTS_SCRIPTS := $(REVB_CTS_SCRIPTS) flow/scripts/revb_cts_pre.tcl
 REVB_LANE_ROUTE_SCRIPTS := flow/scripts/lane_route_post.tcl flow/scripts/vt_recover.tcl tools/route_eco.tcl
+# Leaves aim at 50 ps of clock slew at SS rather than the libraries' 32.6 ps.
+# At 32.6 ps the leaf clusters were bounded by slew, so that the spread of
+# the registers around the fixed spare groups took the tree from 516 to 601
+# buffers and the tile's clock power from 2.83 to 3.10 mW (runs revb-1,
+# revb-2). Sign-off allows 60 ps of clock-pin slew at TT; the tree of run
+# revb-3 read at most 49.1 ps at SS on placement estimates.
+REVB_LANE_CLOCK_TREE := $(CLOCK_TREE) -max_slew 50
+REVB_LANE_CTS_SCRIPTS += $(REVB_LANE_RESULTS)/clock_tree.args
+# The settings go into a file that changes only with them, so that the
+# tree is built again when they change.
+.PHONY: FORCE
+FORCE:
+$(REVB_LANE_RESULTS)/clock_tree.args: FORCE
+	mkdir -p $(@D)
+	echo '$(REVB_LANE_CLOCK_TREE)' | cmp -s - $@ || echo '$(REVB_LANE_CLOCK_TREE)' > $@
 $(eval $(call lane_rules,REVB_LANE))
 
 build/ci/lane/checks.log: $(LANE_DEF) $(LANE_SDC) flow/scripts/ci_checks.tcl
