@@ -471,7 +471,7 @@ check-floorplan-top-1g2: $(GRADE_TOP_LEGAL_DEF)
 # flow's added cells by class. Release 1.1's RTL checks run above.
 .PHONY: checks-revb flat-timing-revb vt-share-revb scan-shift-lane-revb scan-shift-revb
 checks-revb: flat-timing-revb vt-share-revb scan-shift-lane-revb scan-shift-revb \
-	check-floorplan-lane-revb check-floorplan-top-revb added-cells-revb
+	check-floorplan-lane-revb check-floorplan-top-revb added-cells-revb sram-clocks-revb sram-clocks-bad
 
 flat-timing-revb: build/flat/revb/flat_ss.rpt build/flat/revb/flat_ff.rpt
 
@@ -812,6 +812,25 @@ define added_cells
 endef
 
 .PHONY: added-cells added-cells-lane added-cells-top added-cells-bad added-cells-revb
+
+# Each SRAM's clock on a routed top at FF, with its lead over the registers
+# that drive its inputs. Revision B taps each SRAM's gate so that the lead
+# is at least 58 ps (the SRAM views' 50 ps of input hold and the 8 ps of
+# hold uncertainty). Release 1.1's top, whose SRAM gates were added at the
+# leaves by its ECO, is the input that the check must refuse.
+SRAM_LEAD_PS := 58
+sram_clocks = mkdir -p $(dir $(5)); LIB_FILES='$(4)' ODB=$(1)/6_final.odb SPEF=$(1)/6_final.spef SDC=$(2) CORNER=FF MIN_LEAD=$(3) \
+	$(PNR_RUN) flow/scripts/sram_clocks.tcl > $(5) 2>&1
+.PHONY: sram-clocks-revb sram-clocks-bad
+sram-clocks-revb: $(REVB_TOP_RESULTS)/6_final.odb flow/scripts/sram_clocks.tcl
+	$(call sram_clocks,$(REVB_TOP_RESULTS),$(REVB_TOP_SDC),$(SRAM_LEAD_PS),$(REVB_TOP_FAST_LIBS),build/check/revb/sram_clocks_ff.log) \
+	  || (tail -15 build/check/revb/sram_clocks_ff.log; exit 1)
+	grep -E '^SRAM|^sram_clocks' build/check/revb/sram_clocks_ff.log
+
+sram-clocks-bad: $(ECO_RESULTS)/6_final.odb flow/scripts/sram_clocks.tcl
+	! ( $(call sram_clocks,$(ECO_RESULTS),$(TOP_SDC),$(SRAM_LEAD_PS),$(ECO_FAST_LIBS),build/check/eco/sram_clocks_ff.log) )
+	grep -E '^SRAM|^sram_clocks' build/check/eco/sram_clocks_ff.log
+	grep -q '^sram_clocks: FAIL: .* lead their input registers by less than $(SRAM_LEAD_PS) ps' build/check/eco/sram_clocks_ff.log
 
 # revision B's two routed levels, for the hold buffers by class
 added-cells-revb: $(REVB_LANE_RESULTS)/6_final.odb $(REVB_TOP_RESULTS)/6_final.odb
