@@ -22,6 +22,16 @@ export SPARE_TOLERANCE = 3
 # hold, and the spare flops on their nearest leaf. The larger gate drives
 # the SRAM's 25 fF clock pin about 10 ps sooner, which the staging SRAM
 # in the north-west corner needs.
+# placement: timing-driven placement keeps none of its repairs. It times
+# the tiles' arcs with ideal clocks, which put each tile's registers later
+# than the top's by the tile's clock insertion, and that moves with every
+# lane build (245 to 252 ps in revb-2, 217 to 229 ps in revb-3). The repairs
+# that it kept took the top from 5,447 to 5,701 um2 of cells after placement
+# in revb-3 (3,330 repair buffers, 362 of them on scan_en), and the tree,
+# built on the larger netlist, 909 buffers against 744. Repair after the
+# tree, with the tiles' clocks propagated, does what timing needs.
+export GPL_KEEP_OVERFLOW = 0
+
 export PRE_CTS_TCL = flow/scripts/top_revb_cts_pre.tcl
 export POST_CTS_TCL = flow/scripts/top_revb_cts_post.tcl
 export SRAM_GATE_MASTER = ICGx8DC_ASAP7_75t_L
