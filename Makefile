@@ -289,6 +289,16 @@ views-diff: $(TOP_VIEWS)_ss.lib $(TOP_VIEWS)_ff.lib $(ECO_VIEWS)_ss.lib $(ECO_VI
 	python3 scripts/liberty_arcs.py $(TOP_VIEWS)_ss.lib $(ECO_VIEWS)_ss.lib
 	python3 scripts/liberty_arcs.py $(TOP_VIEWS)_ff.lib $(ECO_VIEWS)_ff.lib
 
+# Revision B's port arcs against release 1.1's, and both views' clock
+# insertion, for the integration notes
+.PHONY: views-diff-revb
+views-diff-revb: $(ECO_VIEWS)_ss.lib $(ECO_VIEWS)_ff.lib $(REVB_TOP_VIEWS)_ss.lib $(REVB_TOP_VIEWS)_ff.lib \
+	scripts/liberty_arcs.py scripts/clock_insertion.py
+	python3 scripts/liberty_arcs.py $(ECO_VIEWS)_ss.lib $(REVB_TOP_VIEWS)_ss.lib
+	python3 scripts/liberty_arcs.py $(ECO_VIEWS)_ff.lib $(REVB_TOP_VIEWS)_ff.lib
+	$(foreach view,$(ECO_VIEWS) $(REVB_TOP_VIEWS),$(foreach corner,ss ff,echo '$(view)_$(corner).lib:'; \
+	  python3 scripts/clock_insertion.py $(view)_$(corner).lib;))
+
 # Each SRAM's power once gated, predicted from release 1.0's sign-off run
 # (its workload activity and instance power)
 .PHONY: sram-power
