@@ -281,7 +281,7 @@ $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_CONFIG) f
 	cp $$($(1)_RESULTS)/2_1_floorplan.odb $$($(1)_RESULTS)/2_2_floorplan_macro.odb
 	$$($(1)_ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
-$$($(1)_RESULTS)/3_3_place_gp.odb $$($(1)_DEF) &: $$($(1)_RESULTS)/2_floorplan.odb $$(TOP_PLACE_SCRIPTS)
+$$($(1)_RESULTS)/3_3_place_gp.odb $$($(1)_DEF) &: $$($(1)_RESULTS)/2_floorplan.odb $$(TOP_PLACE_SCRIPTS) $$($(1)_PLACE_SCRIPTS)
 	$$($(1)_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $$($(1)_RESULTS)/3_place.odb $$($(1)_LEGAL_DEF) &: $$($(1)_RESULTS)/3_3_place_gp.odb tools/scan_enable_tree.tcl flow/scripts/legal_def.tcl tools/top_settings.tcl
@@ -345,6 +345,7 @@ REVB_TOP_LOGS := build/flow/top_revb/logs/asap7/rawenc/revb
 REVB_TOP_LANE := REVB_LANE
 REVB_TOP_FLOORPLAN_SCRIPTS := flow/scripts/top_revb_pdn.tcl flow/scripts/spare_cells.tcl
 REVB_TOP_CTS_SCRIPTS := $(REVB_CTS_SCRIPTS) flow/scripts/top_revb_cts_pre.tcl flow/scripts/top_revb_cts_post.tcl
+REVB_TOP_PLACE_SCRIPTS := flow/scripts/top_revb_place_post.tcl flow/scripts/port_buffers.tcl
 $(eval $(call top_rules,REVB_TOP))
 
 # Hand-off views of the top for each release: GDS, the layout tool's
