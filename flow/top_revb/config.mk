@@ -31,6 +31,11 @@ export SPARE_TOLERANCE = 3
 # built on the larger netlist, 909 buffers against 744. Repair after the
 # tree, with the tiles' clocks propagated, does what timing needs.
 export GPL_KEEP_OVERFLOW = 0
+# With nothing kept, the port buffers followed their drivers: 125 of 201
+# ended over 50 um from their pins, up to 276 um, and scan_out ports had
+# up to 594 ps of transition at SS in the views (revb-3). They are put
+# beside their pins after global placement, as far as the tiles leave room.
+export POST_GLOBAL_PLACE_TCL = flow/scripts/top_revb_place_post.tcl
 
 export PRE_CTS_TCL = flow/scripts/top_revb_cts_pre.tcl
 export POST_CTS_TCL = flow/scripts/top_revb_cts_post.tcl
