@@ -74,30 +74,30 @@ rawenc_lane_1g2,timed_endpoints,31074
 rawenc_lane_1g2,wire_length_um,142330
 rawenc_lane_revb,bench_header_latency_cycles,408
 rawenc_lane_revb,bench_slice_cycles,297
-rawenc_lane_revb,cell_area_um2,5289.81
+rawenc_lane_revb,cell_area_um2,5255.4
 rawenc_lane_revb,core_area_um2,8541.63
 rawenc_lane_revb,die_area_um2,8742.43
 rawenc_lane_revb,excepted_endpoints,0
 rawenc_lane_revb,exceptions,4
-rawenc_lane_revb,hold_slack_ns,0.000569
+rawenc_lane_revb,hold_slack_ns,0.000715
 rawenc_lane_revb,period_ns,0.889
-rawenc_lane_revb,power_mw,9.53018
-rawenc_lane_revb,setup_slack_ns,0.019278
+rawenc_lane_revb,power_mw,9.07115
+rawenc_lane_revb,setup_slack_ns,0.019548
 rawenc_lane_revb,synth_cells,26056
 rawenc_lane_revb,timed_endpoints,31124
-rawenc_lane_revb,wire_length_um,146820
+rawenc_lane_revb,wire_length_um,146246
 rawenc_revb,bench_header_latency_cycles,408
 rawenc_revb,bench_slice_cycles,297
-rawenc_revb,cell_area_um2,5625.26
+rawenc_revb,cell_area_um2,5574.78
 rawenc_revb,core_area_um2,104845
 rawenc_revb,die_area_um2,104845
 rawenc_revb,excepted_endpoints,2036
 rawenc_revb,exceptions,17
-rawenc_revb,hold_slack_ns,0.002414
+rawenc_revb,hold_slack_ns,0.002326
 rawenc_revb,max_delays_ns,0.889
 rawenc_revb,period_ns,0.889
-rawenc_revb,power_mw,130.078
-rawenc_revb,setup_slack_ns,0.066993
-rawenc_revb,synth_cells,26048
+rawenc_revb,power_mw,126.359
+rawenc_revb,setup_slack_ns,0.077402
+rawenc_revb,synth_cells,26081
 rawenc_revb,timed_endpoints,45381
-rawenc_revb,wire_length_um,460651
+rawenc_revb,wire_length_um,438055

@@ -45,6 +45,10 @@ NO_ARC = {f"in_data[{16 * pixel + bit}]" for pixel in range(4) for bit in range(
 # The two timers round to 0.1 ps, and the hand-off constraints take one
 # reference register for both corners where the flow takes the nearest at
 # each, so the read-back may differ from the flow by a fraction of a ps.
+# On revision B's top the two timers took different delays for the same
+# arcs of cells whose Liberty tables depend on the other inputs' states
+# (an OA331x1 A1 to Y fall, 34.9 ps here and 38.6 ps in the flow, at the
+# same slew and load), and the check fails there (runs revb-2, revb-3).
 SLACK_TOLERANCE_PS = 1.0
 
 
