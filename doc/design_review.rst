@@ -396,7 +396,8 @@ revb-1 and revb-2.
      - ``make scan-shift-lane-revb scan-shift-revb``, the spare table in
        ``doc/spare_cells.rst``
      - passes: 4 chains of 7,694 flops in the lane and 38 chains of
-       71,637 flops at the top, the 224 spare flops among them (revb-2)
+       71,637 flops at the top, the 224 spare flops among them (revb-2,
+       revb-3)
    * - H2
      - A macro balanced with its input registers misses its 50 ps input
        hold and 8 ps uncertainty at some 860 inputs, about 2,000 hold
@@ -405,11 +406,12 @@ revb-1 and revb-2.
      - Each SRAM gate is tapped so that the macro's clock leads its
        input registers by at least 58 ps at FF, the macros stay out of
        balancing and the enables are timed at the early pin at SS.
-     - the SRAM clock table of revb-2, sign-off hold at FF
-     - passes: leads of 64.2 to 86.3 ps after the tree, input hold +49.1
-       to +74.4 ps at FF on the routed top and no hold buffer on an SRAM
-       input (673 in release 1.1); the routed leads were not measured
-       apart (revb-2)
+     - ``make sram-clocks-revb``, which fails below 58 ps, and
+       ``sram-clocks-bad`` on release 1.1's routed top; sign-off hold at FF
+     - passes: routed leads of 61.1 to 76.1 ps at FF, input hold +44.1
+       to +68.3 ps at FF and no hold buffer on an SRAM input (673 in
+       release 1.1); the check fails on release 1.1, whose leads go down
+       to -26.0 ps (revb-3)
    * - H3
      - ``power_mw`` adds the specification's 6 and 3 mW a macro, which
        are IR figures, to the SRAM views' own power, and the notes would
@@ -421,8 +423,8 @@ revb-1 and revb-2.
      - the revision B section of the RAW encoder integration notes, the
        power prediction of revb-diagnosis
      - passes: the notes say how ``power_mw`` is formed and give
-       94.1 mW for revision B with each SRAM counted once, against 91.7 mW
-       for release 1.1 (revb-2)
+       90.4 mW for revision B with each SRAM counted once, against
+       91.7 mW for release 1.1 (revb-3)
    * - H4
      - A spare group with only tie nets would be pulled onto its tie
        cells by global placement and moved at every legalization.
@@ -434,7 +436,7 @@ revb-1 and revb-2.
        ``check-floorplan-spare-bad`` in CI
      - passes: 25 groups in each tile and 24 at the top held on their
        grid; the copy without group 12 fails with ``FAIL: spare groups:
-       24 of 25, spare_g12 missing`` (revb-2)
+       24 of 25, spare_g12 missing`` (revb-2, revb-3)
    * - H5
      - A blanket hold margin on top of the 8 ps uncertainty pads every
        path between about 11 and 19 ps of slack.
@@ -443,10 +445,10 @@ revb-1 and revb-2.
        flow-to-sign-off offset (0.6 ps in the lane, 2.8 ps at the top)
        and, in a tile, the level-to-flat offset, which revb-1 measured
        at nil on every tile endpoint, each figure beside its setting.
-     - the hold buffer classes and sign-off and flat hold of revb-2
-     - passes: 388 hold buffers in the lane (3,671 in release 1.1) and
-       374 at the top (1,495); hold +0.6 ps (lane) and +2.4 ps (top) at
-       sign-off, +1.2 ps flat (revb-2)
+     - the hold buffer classes and sign-off and flat hold of revb-3
+     - passes: 317 hold buffers in the lane (3,671 in release 1.1) and
+       247 at the top (1,495); hold +0.7 ps (lane) and +2.3 ps (top) at
+       sign-off, +1.1 ps flat (revb-3)
    * - H6
      - Revision B's configurations included the released levels'
        limits, so nothing under their own names was locked.
@@ -454,7 +456,7 @@ revb-1 and revb-2.
      - ``rawenc_lane_revb.limits.toml`` and ``rawenc_revb.limits.toml``
        hold the released limits under their own names.
      - the lock group of both configurations
-     - passes: lock 3 of 3 at both (revb-2, and in CI)
+     - passes: lock 3 of 3 at both (revb-2, revb-3, and in CI)
    * - H7
      - The 38 ps between the top's slack through the lane's model and
        flat timing compared worst slacks of different path sets.
@@ -463,4 +465,4 @@ revb-1 and revb-2.
        boundary paths in both timings on release 1.1 at 889 ps.
      - triage-1g2, revb-diagnosis
      - passes: the tile gives up 11.1 ps on its inputs and 4.6 ps on its
-       outputs (432 and 439 ps); flat setup at 889 ps +15.0 ps (revb-2)
+       outputs (432 and 439 ps); flat setup at 889 ps +14.9 ps (revb-3)

@@ -502,56 +502,66 @@ Revision B
 
 Revision B is the same block at the same pins and period as release 1.1,
 laid out again from release 1.1's RTL with fewer hold buffers and with
-spare cells for metal-only fixes (runs revb-diagnosis, revb-1 and
-revb-2). It is not signed off: both levels miss their power goals, and
-its views' read-back differs from the flow by 1.6 ps in setup. The SoC
-should keep release 1.1 until a release of revision B is made. The
-figures below are revb-2's, and ``make views-revb`` writes its views
-into ``build/views/revb/`` under the same names as above, with its own
-tile views beside them.
+spare cells for metal-only fixes (runs revb-diagnosis, revb-1, revb-2 and
+revb-3). Its lane is signed off, and its top passes every sign-off group but
+``drc``, which was not yet run on its final layout. The SoC should keep
+release 1.1 until a release of revision B is recorded. The figures below are revb-3's, and
+``make views-revb`` writes its views into ``build/views/revb/`` under the
+same names as above, with its own tile views beside them.
 
 ======================================  ====================  ====================
 Figure                                  Release 1.1           Revision B
 ======================================  ====================  ====================
-Setup, func, SS, at sign-off            +62.7 ps              +67.0 ps
-Hold, func, FF, at sign-off             +3.0 ps               +2.4 ps
-Hold buffers, top / a tile              1,495 / 3,671         374 / 388
+Setup, func, SS, at sign-off            +62.7 ps              +77.4 ps
+Hold, func, FF, at sign-off             +3.0 ps               +2.3 ps
+Hold buffers, top / a tile              1,495 / 3,671         247 / 317
 Spare cells, top / a tile               none                  312 / 325
-Power, workload, TT, ``power_mw``       127.7 mW              130.1 mW
-A tile, workload, TT                    9.26 mW               9.53 mW
-Static IR drop of the top, VDD / VSS    0.70% / 0.71%         0.70% / 0.72%
-Mean arrival of ``clk``, hand-off       428.0 / 255.0 ps      433.2 / 253.9 ps
+Power, workload, TT, ``power_mw``       127.7 mW              126.4 mW
+A tile, workload, TT                    9.26 mW               9.07 mW
+Static IR drop of the top, VDD / VSS    0.70% / 0.71%         0.72% / 0.71%
+Mean arrival of ``clk``, hand-off       428.0 / 255.0 ps      432.7 / 251.6 ps
 constraints, SS / FF
-``clk`` insertion, Liberty, SS          282.0 to 443.4 ps     250.6 to 438.7 ps
-``clk`` insertion, Liberty, FF          170.5 to 271.0 ps     150.5 to 256.8 ps
-``ring_clk`` insertion, SS / FF         227.9 to 243.6 /      230.1 to 243.8 /
-                                        138.1 to 148.7 ps     138.8 to 149.6 ps
-Views read back, setup / hold           +55.0 / +5.8 ps       +60.0 / +3.2 ps
+``clk`` insertion, Liberty, SS          282.0 to 443.4 ps     241.9 to 428.4 ps
+``clk`` insertion, Liberty, FF          170.5 to 271.0 ps     146.7 to 255.2 ps
+``ring_clk`` insertion, SS / FF         227.9 to 243.6 /      224.4 to 238.5 /
+                                        138.1 to 148.7 ps     136.3 to 147.8 ps
+Views read back, setup / hold           +55.0 / +5.8 ps       +68.6 / +3.2 ps
+Largest output transition, SS           167.3 ps              85.1 ps
+(``scan_out[19]``)
+Largest input capacitance, SS           27.9 fF               18.8 fF
+(``scan_in``)
 ======================================  ====================  ====================
 
-The insertion delays are read as in the Clocks section. The SRAM clock
-gates now sit early in the tree, so the shortest ``clk`` path is 31 ps
-shorter at SS than in release 1.1. Because both levels were laid out
-again, every port arc moved. At the smallest slew and load, against
-release 1.1's views (``scripts/liberty_arcs.py``), the functional ports'
-arcs moved as follows:
+The insertion delays are read as in the Clocks section (``make
+views-diff-revb`` prints them and the arcs below). The SRAM clock gates
+now sit early in the tree, so the shortest ``clk`` path is 40 ps shorter
+at SS than in release 1.1. Because both levels were laid out again, every
+port arc moved. At the smallest slew and load, against release 1.1's
+views (``scripts/liberty_arcs.py``), the functional ports' arcs moved as
+follows:
 
 =======================================  =====================  =====================
 Arc                                      SS                     FF
 =======================================  =====================  =====================
-``in_data``, setup / hold check          -12.8 to +3.3 /        -1.0 to +7.3 /
-                                         -1.6 to +14.4 ps       -7.0 to -1.0 ps
-``in_valid``, setup / hold check         -59.2 / +48.5 ps       -25.8 / +22.8 ps
-``in_ready``, clock to output            -61.6 to +76.0 ps      -39.9 to +39.1 ps
-``out_data``, clock to output            -119.1 to +52.0 ps     -65.7 to +19.9 ps
-``out_valid``, clock to output           +26.6 to +62.9 ps      +9.1 to +25.7 ps
-``out_ready``, hold check                +36.5 ps               +20.2 ps
-``ring_update``, setup check             +102.5 ps              +54.9 ps
+``in_data``, setup / hold check          -7.5 to +10.8 /        -0.1 to +9.4 /
+                                         -9.4 to +9.3 ps        -7.6 to -0.2 ps
+``in_valid``, setup / hold check         -23.2 to -14.5 /       -0.2 to +9.5 /
+                                         +22.0 to +24.6 ps      -0.8 to +5.5 ps
+``in_ready``, clock to output            +10.1 to +58.2 ps      -8.0 to +31.4 ps
+``out_data``, clock to output            -62.5 to +87.7 ps      -38.8 to +36.5 ps
+``out_valid``, clock to output           +24.4 to +57.5 ps      +12.2 to +22.8 ps
+``out_ready``, setup / hold check        -27.0 to -20.0 /       -8.0 to -1.7 /
+                                         +28.2 to +28.3 ps      +3.2 to +6.7 ps
+``ring_update``, setup / hold check      -337.7 to -325.9 /     -202.2 to -198.2 /
+                                         -1.4 to -0.3 ps        -0.5 to +0.0 ps
 =======================================  =====================  =====================
 
 Each clock-to-output arc has a late and an early group, and the ranges
 cover both. The port budgets of the specification still hold, since
-sign-off counts them from the mean arrival, which moved by 5.2 ps at SS.
+sign-off counts them from the mean arrival, which moved by 4.7 ps at SS.
+The scan ports' wires are shorter than in release 1.1, since revision B
+puts its port buffers beside their pins: the largest output transition
+and input capacitance in the table above are both scan ports'.
 
 Power. The sign-off figure ``power_mw`` is the power of the top's own
 cells on the workload at TT, plus each tile at the power of its own run,
@@ -559,8 +569,8 @@ plus the SRAMs' Liberty power, plus the specification's 6 mW for each
 fakeram_256x128 and 3 mW for each fakeram7_128x64 (36 mW in all). Those
 6 and 3 mW are the specification's figures for IR drop, so ``power_mw``
 counts each SRAM twice. With each SRAM counted once, at its typical-only
-view's power (5.93 mW for the ten), release 1.1 draws 91.7 mW and
-revision B 94.1 mW, both estimates. The SoC should budget the SRAMs from
+view's power (5.94 mW for the ten), release 1.1 draws 91.7 mW and
+revision B 90.4 mW, both estimates. The SoC should budget the SRAMs from
 the real memories' data.
 
 Spare cells. Each tile holds 25 spare groups on a 5 x 5 grid over its
@@ -574,8 +584,8 @@ patterns count them, and their clock gate's clock pin is tied low.
 Hold and crosstalk. Hold is repaired to the specification's 8 ps of
 uncertainty plus the measured offset between the flow's extraction and
 sign-off's (1 ps in a tile, 3 ps at the top). Revision B's hold slack at
-sign-off is therefore smaller than release 1.1's: +0.6 ps in a tile and
-+2.4 ps at the top, on sign-off's own extraction. Crosstalk was not
+sign-off is therefore smaller than release 1.1's: +0.7 ps in a tile and
++2.3 ps at the top, on sign-off's own extraction. Crosstalk was not
 analysed for revision B, as for the releases, and the Crosstalk section
 above applies to it.
 
@@ -599,8 +609,12 @@ These items are open:
   ``-to``, so their ``scan_out`` arcs are tighter than the functional
   constraints, which do not time ``scan_out`` for setup.
 * The hand-off constraints take one reference register for both corners,
-  where the flow takes the nearest at each. The read-back check found no
-  difference above 0.1 ps.
+  where the flow takes the nearest at each. For releases 1.0 to 1.2 the
+  read-back check found no difference above 0.1 ps. On revision B's views
+  the read-back reads setup at SS 4.5 ps above the flow, on the same
+  path: the open timer and the layout tool take different delays for
+  cells whose Liberty tables depend on their other inputs' states. The
+  open timer is the one that sign-off runs (run revb-3).
 * The top has no TT Liberty. TT figures come from the sign-off run.
 * Crosstalk was not analysed at either level. The subsection below gives
   the nets most exposed and the analysis that the SoC should run.

@@ -46,6 +46,8 @@ revb-diagnosis  both         diagnosis   n/a      n/a    n/a       n/a         n
 revb-1          rawenc_lane  sign-off    +29.8    0      +8.4      0           0       5,286
 revb-2          both, rev.   sign-off    +19.3,   0      +0.6,     0, 3        0       5,290,
                 B                        +67.0           +2.4                          5,625
+revb-3          both, rev.   sign-off    +19.5,   0      +0.7,     0, 1        0,      5,255,
+                B            (4)         +77.4           +2.3                  n/a     5,575
 flat-2          both         flat        +24.3    0      +6.9      n/a         n/a     n/a
 flat-1          both         flat        +24.3    0      +4.1      n/a         n/a     n/a
 ==============  ===========  ==========  =======  =====  ========  ==========  ======  ===========
@@ -54,3 +56,5 @@ flat-1          both         flat        +24.3    0      +4.1      n/a         n
 (2) the top's own cells, tiles and SRAMs excluded.
 (3) the ECO routes incrementally, without a congestion table of its own,
     and the router ended with no violation.
+(4) the lane's full run passed; the top's ran every group but drc, which
+    the release run covers.
