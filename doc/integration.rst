@@ -503,9 +503,8 @@ Revision B
 Revision B is the same block at the same pins and period as release 1.1,
 laid out again from release 1.1's RTL with fewer hold buffers and with
 spare cells for metal-only fixes (runs revb-diagnosis, revb-1, revb-2 and
-revb-3). Its lane is signed off, and its top passes every sign-off group but
-``drc``, which was not yet run on its final layout. The SoC should keep
-release 1.1 until a release of revision B is recorded. The figures below are revb-3's, and
+revb-3). Both levels give SIGNOFF PASS, and release 1.3 is revision B (run
+release-1.3). The SoC should take it in place of release 1.1. The figures below are revb-3's, and
 ``make views-revb`` writes its views into ``build/views/revb/`` under the
 same names as above, with its own tile views beside them.
 

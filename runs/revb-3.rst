@@ -213,7 +213,7 @@ combinational / leakage                    1.436 / 0.081 mW    1.365 / 0.066 mW 
 Power, ``power_mw``, top                   127.7 mW            130.1 mW            126.4 mW
 Top instances: own cells / SRAM views      11.71 / 5.93 mW     11.90 / 5.93 mW     11.85 / 5.94 mW
 IR drop, lane / top, worst rail            0.23% / 0.71%       0.24% / 0.72%       0.29% / 0.72%
-Router violations, DRC, LVS                0, clean, clean     0, clean, clean     0, lane clean, clean
+Router violations, DRC, LVS                0, clean, clean     0, clean, clean     0, clean, clean
 =========================================  ==================  ==================  ==================
 
 The top's repair moved from placement to the steps after the tree: its
@@ -223,8 +223,8 @@ the two together hold 182.5 um2 against 231.5 um2 in revb-2.
 Not run or not met
 ------------------
 
-* The top's ``drc`` group was left to the release run (run
-  release-1.3).
+* The top's ``drc`` group was left to the release run, where it passed
+  (run release-1.3).
 * ``make views-revb`` fails on setup by 4.5 ps against its 1 ps
   tolerance, for the cause above.
 * Crosstalk was not analysed.

@@ -48,6 +48,8 @@ revb-2          both, rev.   sign-off    +19.3,   0      +0.6,     0, 3        0
                 B                        +67.0           +2.4                          5,625
 revb-3          both, rev.   sign-off    +19.5,   0      +0.7,     0, 1        0,      5,255,
                 B            (4)         +77.4           +2.3                  n/a     5,575
+release-1.3     all seven    release     +19.5,   0      +0.7,     0, 1        0       5,255,
+                                         +77.4           +2.3                          5,575
 flat-2          both         flat        +24.3    0      +6.9      n/a         n/a     n/a
 flat-1          both         flat        +24.3    0      +4.1      n/a         n/a     n/a
 ==============  ===========  ==========  =======  =====  ========  ==========  ======  ===========
