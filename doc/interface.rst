@@ -82,12 +82,56 @@ Word   Bits         Field
 0      63:53        zero
 1      23:0         fullness after the slice
 1      35:24        scale value of the slice
-1      63:36        zero
+1      39:36        slice number in revision B1, zero in releases
+                    1.0 to 1.3
+1      63:40        zero
 =====  ===========  ================================================
 
-Slices come out in input order, without gaps in the numbering: every slice
-that is not dropped by framing or by a core reset gives exactly one output
-slice.
+Slices come out in input order, without gaps: every slice that is not
+dropped by framing or by a core reset gives exactly one output slice.
+
+Slice number
+~~~~~~~~~~~~
+
+Revision B1 (release 1.4) numbers the output slices in bits 39:36 of header
+word 1. The first slice after a core reset carries 0, the slices after it
+carry 1 to 15, and after 15 the number goes on from 1. It returns to 0 only
+through a core reset. Slice ``n`` after a reset, counted from 0, carries 0
+for ``n = 0`` and ``(n - 1) mod 15 + 1`` otherwise.
+
+==========================  ====  ====  ====  =====  ====  ====  =====
+Slice after the core reset  0     1     2     ...    15    16    17
+==========================  ====  ====  ====  =====  ====  ====  =====
+Number                      0     1     2     ...    15    1     2
+==========================  ====  ====  ====  =====  ====  ====  =====
+
+The number counts slices as the encoder sends them. A slice dropped by
+framing never appears and takes no number. A core reset clears the count, so
+the first slice after it carries 0 even when an abandoned slice had already
+shown its number. A ring reset alone leaves the count as it is. Scan shift
+can leave it at any value, and the next core reset clears it.
+
+The write DMA and the decoder can compare each number with the one before
+it. With ``a`` the previous number, the next slice in order carries
+``a mod 15 + 1``.
+
+==============================  ===============================================
+Number ``b`` received after     Meaning
+``a``
+==============================  ===============================================
+``b = a mod 15 + 1``            The next slice. None was lost, or a multiple of
+                                15 were.
+``b = 0``                       The first slice after a core reset of the
+                                encoder. A slice that had not ended before it
+                                was abandoned and will never be completed.
+any other ``b`` from 1 to 15    ``(b - a - 1) mod 15`` slices were lost between
+                                the encoder and the receiver, or that many
+                                and a multiple of 15. For example 14 then 2
+                                means that the slices numbered 15 and 1 were
+                                lost.
+==============================  ===============================================
+
+A receiver that starts after the encoder can take any number as its first.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -183,12 +227,14 @@ Reset                               Effect
                                     framing error clears. The core asks the
                                     ring for its configuration and codes
                                     nothing until it arrives. The first slice
-                                    then uses the configured index.
+                                    then uses the configured index. In
+                                    revision B1 the slice number returns to 0.
 ``ring_rst_n`` alone                The chain and the ring registers return to
                                     their defaults, a request not yet
                                     acknowledged is withdrawn, and the refused
                                     bit clears. The core keeps its working
-                                    configuration, and traffic goes on.
+                                    configuration, and traffic goes on. The
+                                    slice number goes on as well.
 ==================================  ============================================
 
 ``in_ready`` may be 1 in the first cycle after the internal core reset ends,

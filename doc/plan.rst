@@ -256,13 +256,58 @@ Word   Bits         Field
 0      63:53        zero
 1      23:0         fullness ``F`` after the slice
 1      35:24        scale value of the slice
-1      63:36        zero
+1      39:36        slice number (revision B1, zero before)
+1      63:40        zero
 =====  ===========  ==========================================
 
 A slice takes 2 + the sum of lane words, at most 506 words. Every slice of up
 to 300 words keeps up at one slice per 300 cycles. Larger ones back up
 through the lane buffers, the lanes, the distributor and staging to
-``in_ready``.
+``in_ready``. The smallest slice is 34 words, because a block with no
+nonzero AC coefficient still codes in at least 74 bits (at least 8 for the
+DC value, then 3, 2 and 61 single bits as the Rice parameter falls), so a
+lane's three blocks need at least four words.
+
+Slice number
+~~~~~~~~~~~~
+
+Revision B1 (release 1.4) puts a slice number into bits 39:36 of header
+word 1, so that the write DMA and the decoder can tell when a slice was
+lost on its way to them, or the encoder was reset, between two slices they
+receive. Releases 1.0 to 1.3 leave those bits at zero, and the rest of this
+specification holds for every release. The reference model gives the field
+only when it is asked to, so its output for the earlier releases is
+unchanged.
+
+The merger keeps the number in a four-bit register. It is 0 for the first
+slice after a core reset, then 1 to 15, and after 15 it goes on from 1, so a
+0 in the field always marks the first slice after a core reset. The register
+advances in the cycle in which header word 1 passes the merger's back stage
+(``back_valid`` with ``back_kind`` at header word 1), and that word carries
+the value from before the advance. Because the field is taken at the same
+point where the count moves, the two cannot drift apart whatever the
+queue's depth or the slice's length. The core reset clears the register. A
+ring reset alone leaves it, and scan shift may leave it at any value, as it
+does every other register. A slice dropped by framing never reaches the
+merger and takes no number. A slice abandoned by a core reset may already
+have advanced the count, but the reset clears it, so the next slice carries
+0. The interface description gives the field as the receiver sees it and
+what a 0 or a step other than one tells it.
+
+The bits are zero in every header word 1 before the change, so the field is
+ORed onto the merger's ``back_data`` for header word 1 alone. That and the
+register are the whole change, made from the top's spare cells by a change
+of metal alone on release 1.3's routed top. The testbench of revision B1 is
+release 1.3's with a patch that checks the number of every slice against
+the model, on cases whose expected words the model writes with the field.
+Its ``slice_number`` run plays the core reset run and then the smallest
+slices through the wrap from 15 to 1, ring resets alone between them, a
+core reset with a slice partly sent, and 17 more slices from 0 through the
+wrap again. ``make revb1-bench-bad`` runs the same bench on release 1.1's
+RTL, on which every run must stop at the first slice whose number is not 0,
+and on three broken copies of the counter (a wrap to 0, a count kept
+through the core reset, and an advance one word early), each of which must
+fail the ``slice_number`` run.
 
 Rate control
 ------------
@@ -393,13 +438,14 @@ output slice, so the write DMA's stream must be reset with ``rst_n``. Beats
 taken in the synchronizer's two cycles are dropped with the slice. ``F`` goes
 to zero, and the core raises a reload request that holds until a
 configuration has arrived. The first slice after the reset is coded only
-after the reload, at the configured index.
+after the reload, at the configured index. In revision B1 the reset also
+returns the slice number to 0.
 
 ``ring_rst_n`` is synchronous to ``ring_clk`` and timed like the other ring
 ports, so a strobe in the first cycle after it is taken. A ring reset alone
 returns the chain and the ring registers to their defaults and can only
-withdraw a pending request. The core keeps its working configuration, and
-traffic is not disturbed.
+withdraw a pending request. The core keeps its working configuration and,
+in revision B1, its slice number, and traffic is not disturbed.
 
 The modes are ``func`` and ``shift``. In shift, ``test_mode`` and
 ``scan_en`` are 1 and both clocks run at 100 MHz. Every flop is a scan flop.

@@ -28,6 +28,11 @@ TABLE_SIZE = 32
 ESTIMATORS = 6
 HEADER_BITS = 128
 
+# Revision B1's slice number, in bits 39:36 of header word 1. Releases 1.0
+# to 1.3 leave those bits at zero.
+SLICE_NUMBER_SHIFT = 36
+SLICE_NUMBER_TOP = 15
+
 DEFAULT_TABLE = (
     4095, 3444, 2896, 2435, 2048, 1722, 1448, 1217, 1024, 861, 724, 608, 512,
     430, 362, 304, 256, 215, 181, 152, 128, 107, 90, 76, 64, 53, 45, 38, 32, 26,
@@ -572,13 +577,26 @@ class RateController:
 # ---------------------------------------------------------------------------
 # Top
 
-def header_words(lane_words, index, fullness, value):
+def slice_number(count):
+    """Revision B1's number for the slice with count slices before it since the core reset.
+
+    0 marks the first slice after a core reset. The rest count 1 to 15 and
+    go on from 1, never through 0.
+    """
+    assert count >= 0
+    if count == 0:
+        return 0
+    return (count - 1) % SLICE_NUMBER_TOP + 1
+
+
+def header_words(lane_words, index, fullness, value, number=0):
     word0 = 0
     for lane, count in enumerate(lane_words):
         assert 1 <= count <= 63
         word0 |= count << (6 * lane)
     word0 |= index << 48
-    word1 = fullness | (value << 24)
+    assert 0 <= number <= SLICE_NUMBER_TOP
+    word1 = fullness | (value << 24) | (number << SLICE_NUMBER_SHIFT)
     return word0, word1
 
 
@@ -602,10 +620,14 @@ class SliceResult:
 
 
 class Encoder:
-    """The core from its reload on: codes slices and decides scales."""
+    """The core from its reload on: codes slices and decides scales.
 
-    def __init__(self, config, estimators=ESTIMATORS):
+    With slice_numbers set, header word 1 carries revision B1's slice number.
+    """
+
+    def __init__(self, config, estimators=ESTIMATORS, slice_numbers=False):
         self.estimators = estimators
+        self.slice_numbers = slice_numbers
         self.control = RateController(config, estimators)
         self.number = 0
 
@@ -630,8 +652,9 @@ class Encoder:
         lanes = [code_lane(lane, transfers, scale) for lane in range(LANES)]
         after = self.control.decide([lane.bits for lane in lanes],
                                     [lane.estimates for lane in lanes])
+        number = slice_number(self.number) if self.slice_numbers else 0
         header = header_words([len(lane.words) for lane in lanes], decision.index,
-                              after.fullness, decision.value)
+                              after.fullness, decision.value, number)
         data = [word for lane in lanes for word in lane.words]
         output = [(0, header[0]), (0, header[1])]
         output += [(int(n == len(data) - 1), word) for n, word in enumerate(data)]
@@ -667,10 +690,11 @@ class Bench:
     only the slices sent after the last wait for all output.
     """
 
-    def __init__(self, beats, images, estimators=ESTIMATORS):
+    def __init__(self, beats, images, estimators=ESTIMATORS, slice_numbers=False):
         self.beats = beats
         self.images = images
         self.estimators = estimators
+        self.slice_numbers = slice_numbers
         self.position = 0
         self.expected = []
         self.slices = []            # every coded slice, abandoned ones included
@@ -723,7 +747,7 @@ class Bench:
 
     def _reload(self):
         self.reload_open = False
-        self.encoder = Encoder(self.ring, self.estimators)
+        self.encoder = Encoder(self.ring, self.estimators, self.slice_numbers)
 
     def _abandon(self):
         open_slices = range(self.waited_slices_mark, len(self.slices))
@@ -878,11 +902,11 @@ def read_hex(path, digits):
     return values
 
 
-def run_case(folder, estimators=ESTIMATORS):
+def run_case(folder, estimators=ESTIMATORS, slice_numbers=False):
     """Execute a case folder's script with the model. Returns the bench."""
     beats = [(value >> 64, value & ((1 << 64) - 1)) for value in read_hex(f"{folder}/beats.hex", 17)]
     images = [Config.from_chain(value) for value in read_hex(f"{folder}/ring.hex", 114)]
-    bench = Bench(beats, images, estimators)
+    bench = Bench(beats, images, estimators, slice_numbers)
     with open(f"{folder}/script.txt") as handle:
         for number, line in enumerate(handle, 1):
             try:
@@ -1114,6 +1138,47 @@ def selftest():
         high_index = RateController(Config(index=30), estimators).current.candidate_indices
         _check(low_index == near_low and high_index == near_high,
                f"E = {estimators} candidate indices {low_index} and {high_index}", failures)
+
+    numbers = [slice_number(count) for count in range(33)]
+    _check(numbers == [0] + list(range(1, 16)) * 2 + [1, 2],
+           "slice number 0 after a core reset, then 1 to 15 and on from 1", failures)
+
+    # A run of flat slices across the wrap, a ring reset alone and a core
+    # reset, with and without revision B1's field
+    flat_beats = slice_to_beats([[2048] * HALO_COLS for _ in range(HALO_ROWS)])
+
+    def numbered_run(slice_numbers):
+        bench = Bench(flat_beats * 22, [Config()], slice_numbers=slice_numbers)
+        bench.config_nowait(0)
+        bench.core_reset_release()
+        bench.wait_idle()
+        for _ in range(17):
+            bench.send(BEATS_PER_SLICE)
+        bench.wait_slices(17)
+        bench.ring_reset(2)
+        for _ in range(2):
+            bench.send(BEATS_PER_SLICE)
+        bench.wait_slices(19)
+        bench.core_reset(4)
+        bench.expect_skip(len(bench.expected))
+        for _ in range(3):
+            bench.send(BEATS_PER_SLICE)
+        bench.wait_slices(22)
+        bench.end()
+        return bench
+
+    numbered = numbered_run(True)
+    plain = numbered_run(False)
+    field = 0xF << SLICE_NUMBER_SHIFT
+    found = [result.header[1] >> SLICE_NUMBER_SHIFT for result in numbered.slices]
+    _check(found == [0] + list(range(1, 16)) + [1, 2, 3, 0, 1, 2]
+           and all((result.header[1] & field) == 0 for result in plain.slices)
+           and len(numbered.slices) == len(plain.slices)
+           and all(on.output[0] == off.output[0] and on.output[2:] == off.output[2:]
+                   and (on.header[1] & ~field) == off.header[1]
+                   for on, off in zip(numbered.slices, plain.slices)),
+           f"slice numbers across the wrap and both resets ({found}), none with the option off",
+           failures)
 
     print(f"{len(failures)} failures")
     return not failures

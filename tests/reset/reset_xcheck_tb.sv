@@ -147,6 +147,13 @@ module reset_xcheck_tb;
       if ($isunknown({row_room, word_valid, word_last, count_valid, scale_valid}))
         fail($sformatf("row_room %b, word_valid %b, word_last %b, count_valid %b, scale_valid %b",
                        row_room, word_valid, word_last, count_valid, scale_valid));
+`ifdef SLICE_NUMBER
+      // revision B1's slice counter, and the field of each header word 1
+      if ($isunknown(dut.u_merger.slice_number))
+        fail($sformatf("slice number %b", dut.u_merger.slice_number));
+      if (out_valid === 1'b1 && $isunknown(out_data[39:36]))
+        fail($sformatf("out_data[39:36] %b", out_data[39:36]));
+`endif
     end
     if (scale_valid === 1'b1)
       scale_broadcasts++;
