@@ -46,13 +46,29 @@ REVB_TOP_SDC := $(TOP_SDC)
 REVB_TOP_NETLIST := build/synth/top_revb/rawenc.v
 REVB_TOP_RTL = $(ECO_TOP_RTL)
 
+# Revision B1: a change of metal alone on revision B's routed top that puts
+# the slice number into header word 1. Its RTL is release 1.1's patched RTL
+# with one more patch, applied to a copy here.
+REVB1_PATCH := eco/slice_number.patch
+REVB1_RTL_DIR := build/revb1/rtl
+REVB1_TOP_RTL := $(patsubst rtl/%,$(REVB1_RTL_DIR)/%,$(TOP_RTL))
+REVB1_DESIGN := build/revb1/design.json
+REVB1_NETLIST := build/synth/top_revb1/rawenc.v
+
+# Stamps of the checks that hold revision B to release 1.3's digests before
+# the change, and revision B1 after it (mk/digests.mk)
+REVB_DIGESTS_OK := build/digests/revb.ok
+REVB1_DIGESTS_OK := build/digests/revb1.ok
+
 include tools/flow.mk
+include $(sort $(wildcard mk/*.mk))
+include tools/views_sta.mk
 
 .PHONY: synth-lane floorplan-lane place-lane legalize-lane abstract-lane
 .PHONY: synth-top floorplan-top place-top legalize-top
-.PHONY: cts-lane route-lane gds-lane lane cts-top route-top gds-top top views signoff pictures excerpts
+.PHONY: cts-lane route-lane gds-lane lane cts-top route-top gds-top top top-revb1 views signoff pictures excerpts
 .PHONY: check-floorplan-lane check-floorplan-top check-floorplan-bad ci-flow ci-top-flow ci
-.PHONY: views-check views-check-bad eco-rtl eco-check-bad
+.PHONY: views-check views-check-bad views-revb1 eco-rtl eco-check-bad
 
 synth-lane: $(LANE_NETLIST)
 floorplan-lane: $(LANE_RESULTS)/2_floorplan.odb
@@ -84,6 +100,8 @@ lane-revb: $(REVB_LANE_RESULTS)/6_final.gds $(REVB_LANE_RESULTS)/6_final_ss.rpt 
 top-revb: $(REVB_TOP_RESULTS)/6_final.gds $(REVB_TOP_RESULTS)/6_final_ss.rpt $(REVB_TOP_RESULTS)/6_final_ff.rpt \
 	build/flat/revb/flat_ss.rpt build/flat/revb/flat_ff.rpt
 
+top-revb1: $(REVB1_RESULTS)/6_final.gds $(REVB1_RESULTS)/6_final_ss.rpt $(REVB1_RESULTS)/6_final_ff.rpt $(REVB1_DIGESTS_OK)
+
 cts-top: $(TOP_RESULTS)/4_cts_timing.rpt
 route-top: $(TOP_RESULTS)/5_1_grt_timing.rpt $(TOP_RESULTS)/5_route.odb
 gds-top: $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final_ss.rpt $(TOP_RESULTS)/6_final_ff.rpt
@@ -101,6 +119,7 @@ TOP_VIEW_CHECK := build/check/views
 ECO_VIEW_CHECK := build/check/views/eco
 GRADE_TOP_VIEW_CHECK := build/check/views/1g2
 REVB_TOP_VIEW_CHECK := build/check/views/revb
+REVB1_VIEW_CHECK := build/check/views/revb1
 
 # The tiles, constraints and flow settings of each release. The grade has
 # its own lane, whose netlist and extraction go beside its views.
@@ -108,19 +127,23 @@ TOP_LANE_VIEWS_DIR := $(LANE_ABSTRACT)
 ECO_LANE_VIEWS_DIR := $(LANE_ABSTRACT)
 GRADE_TOP_LANE_VIEWS_DIR := $(GRADE_LANE_ABSTRACT)
 REVB_TOP_LANE_VIEWS_DIR := $(REVB_LANE_ABSTRACT)
+REVB1_LANE_VIEWS_DIR := $(REVB_LANE_ABSTRACT)
 TOP_SDC_STEM := constraints/rawenc
 ECO_SDC_STEM := constraints/rawenc
 GRADE_TOP_SDC_STEM := constraints/rawenc_1g2
 REVB_TOP_SDC_STEM := constraints/rawenc
+REVB1_SDC_STEM := constraints/rawenc
 ECO_CONFIG := $(TOP_CONFIG)
 TOP_LANE_BUILD := LANE
 TOP_PERIOD_PS := 889
 ECO_PERIOD_PS := 889
 GRADE_TOP_PERIOD_PS := 833
 REVB_TOP_PERIOD_PS := 889
+REVB1_PERIOD_PS := 889
 ECO_LANE_BUILD := LANE
 GRADE_TOP_LANE_BUILD := GRADE_LANE
 REVB_TOP_LANE_BUILD := REVB_LANE
+REVB1_LANE_BUILD := REVB_LANE
 
 lane_handoff = $($(1)_LANE_VIEWS_DIR)/rawenc_lane.v $($(1)_LANE_VIEWS_DIR)/rawenc_lane.spef
 lane_views = $($($(1)_LANE_BUILD)_VIEWS)
@@ -188,6 +211,9 @@ views-check: $(foreach release,$(RELEASES),$(call view_check_inputs,$(release)))
 views-revb: $(call view_check_inputs,REVB_TOP)
 	$(call views_check,REVB_TOP)
 
+views-revb1: $(call view_check_inputs,REVB1)
+	$(call views_check,REVB1)
+
 # A copy of release 1.0's LEF with in_valid moved to the north edge, which
 # the check must refuse for that pin.
 views-check-bad: $(call view_check_inputs,TOP) scripts/break_lef_pin.py
@@ -205,6 +231,15 @@ $(ECO_RTL_DIR)/.patched: $(wildcard rtl/*.v) $(ECO_PATCH)
 	touch $@
 
 $(ECO_TOP_RTL): $(ECO_RTL_DIR)/.patched
+
+$(REVB1_RTL_DIR)/.patched: $(ECO_RTL_DIR)/.patched $(REVB1_PATCH)
+	rm -rf $(REVB1_RTL_DIR)
+	mkdir -p $(REVB1_RTL_DIR)
+	cp $(ECO_RTL_DIR)/*.v $(REVB1_RTL_DIR)/
+	patch --quiet --no-backup-if-mismatch -d $(dir $(REVB1_RTL_DIR)) -p1 < $(REVB1_PATCH)
+	touch $@
+
+$(REVB1_TOP_RTL): $(REVB1_RTL_DIR)/.patched
 
 $(ECO_DESIGN): design.json $(ECO_RTL_DIR)/.patched
 	sed -e 's#"rtl/#"$(ECO_RTL_DIR)/#' -e 's#"tb/models/fakeram#"eco/models/fakeram#' \
@@ -288,6 +323,16 @@ eco-check-bad: $(ECO_BAD:%=build/eco/%/rtl/.patched) $(ECO_BAD:%=build/eco/%/mod
 views-diff: $(TOP_VIEWS)_ss.lib $(TOP_VIEWS)_ff.lib $(ECO_VIEWS)_ss.lib $(ECO_VIEWS)_ff.lib scripts/liberty_arcs.py
 	python3 scripts/liberty_arcs.py $(TOP_VIEWS)_ss.lib $(ECO_VIEWS)_ss.lib
 	python3 scripts/liberty_arcs.py $(TOP_VIEWS)_ff.lib $(ECO_VIEWS)_ff.lib
+
+# Revision B1's port arcs against revision B's, and both views' clock
+# insertion, for the integration notes
+.PHONY: views-diff-revb1
+views-diff-revb1: $(REVB_TOP_VIEWS)_ss.lib $(REVB_TOP_VIEWS)_ff.lib $(REVB1_VIEWS)_ss.lib $(REVB1_VIEWS)_ff.lib \
+	scripts/liberty_arcs.py scripts/clock_insertion.py
+	python3 scripts/liberty_arcs.py $(REVB_TOP_VIEWS)_ss.lib $(REVB1_VIEWS)_ss.lib
+	python3 scripts/liberty_arcs.py $(REVB_TOP_VIEWS)_ff.lib $(REVB1_VIEWS)_ff.lib
+	$(foreach view,$(REVB_TOP_VIEWS) $(REVB1_VIEWS),$(foreach corner,ss ff,echo '$(view)_$(corner).lib:'; \
+	  python3 scripts/clock_insertion.py $(view)_$(corner).lib;))
 
 # Revision B's port arcs against release 1.1's, and both views' clock
 # insertion, for the integration notes
@@ -558,7 +603,7 @@ define picture
 	test $$(stat -c %s $(3)) -lt 204800 || (echo "$(3) is over 200 KB"; exit 1)
 endef
 
-pictures: runs/rawenc_lane.png runs/rawenc.png runs/rawenc_1g2.png runs/rawenc_revb.png
+pictures: runs/rawenc_lane.png runs/rawenc.png runs/rawenc_1g2.png runs/rawenc_revb.png runs/rawenc_revb1.png runs/rawenc_revb1_change.png
 
 runs/rawenc_lane.png: $(LANE_RESULTS)/6_final.def scripts/picture.tcl
 	$(call picture,$<,$(CELL_LEFS),build/pictures/rawenc_lane.png,360)
@@ -571,6 +616,21 @@ runs/rawenc.png: $(TOP_RESULTS)/6_final.def scripts/picture.tcl
 runs/rawenc_1g2.png: $(GRADE_TOP_RESULTS)/6_final.def scripts/picture.tcl
 	$(call picture,$<,$(CELL_LEFS) $(SRAM_LEFS) $(GRADE_LANE_ABSTRACT)/rawenc_lane.lef,build/pictures/rawenc_1g2.png,480)
 	cp build/pictures/rawenc_1g2.png $@
+
+runs/rawenc_revb1.png: $(REVB1_RESULTS)/6_final.def scripts/picture.tcl
+	$(call picture,$<,$(CELL_LEFS) $(SRAM_LEFS) $(REVB_LANE_ABSTRACT)/rawenc_lane.lef,build/pictures/rawenc_revb1.png,480)
+	cp build/pictures/rawenc_revb1.png $@
+
+# revision B1's changed nets over the band's east half, wires on M2 to M4
+runs/rawenc_revb1_change.png: $(REVB1_RESULTS)/6_final.def $(REVB1_RESULTS)/6_0_eco_nets.txt scripts/eco_picture.tcl scripts/eco_picture_def.py
+	mkdir -p build/pictures
+	python3 scripts/eco_picture_def.py $< $(REVB1_RESULTS)/6_0_eco_nets.txt build/pictures/revb1_change.def
+	QT_QPA_PLATFORM=offscreen LEF_FILES='$(CELL_LEFS) $(SRAM_LEFS) $(REVB_LANE_ABSTRACT)/rawenc_lane.lef' DEF=build/pictures/revb1_change.def \
+	  AREA='255 88 440 138' WIDTH=1000 IMAGE=build/pictures/rawenc_revb1_change.png \
+	  openroad -exit -no_splash -threads 2 scripts/eco_picture.tcl > build/pictures/rawenc_revb1_change.log 2>&1 \
+	  || (tail -5 build/pictures/rawenc_revb1_change.log; exit 1)
+	test $$(stat -c %s build/pictures/rawenc_revb1_change.png) -lt 204800 || (echo "the picture is over 200 KB"; exit 1)
+	cp build/pictures/rawenc_revb1_change.png $@
 
 runs/rawenc_revb.png: $(REVB_TOP_RESULTS)/6_final.def scripts/picture.tcl
 	$(call picture,$<,$(CELL_LEFS) $(SRAM_LEFS) $(REVB_LANE_ABSTRACT)/rawenc_lane.lef,build/pictures/rawenc_revb.png,480)
@@ -627,6 +687,12 @@ early-top: $(TOP_DEF) $(LANE_VIEWS)
 early-eco: $(ECO_NETLIST) $(ECO_DESIGN) $(LANE_VIEWS)
 	signoff run signoff/rawenc_eco.toml --early $(ECO_NETLIST) -j 6
 
+# Revision B1's early run, on the patched RTL's synthesis and revision B's
+# lane views
+.PHONY: early-revb1
+early-revb1: $(REVB1_NETLIST) $(REVB1_DESIGN) $(REVB_LANE_VIEWS)
+	signoff run signoff/rawenc_revb1.toml --early $(REVB1_NETLIST) -j 6 --out build/signoff/rawenc_revb1.early
+
 # The 1.2 GHz grade: its lane placed at 833 ps with its checks and early
 # run, and its top placed on its lane's views with its early run.
 .PHONY: ci-flow-1g2 ci-top-flow-1g2 early-lane-1g2 early-top-1g2
@@ -677,15 +743,17 @@ early-top-revb: $(REVB_TOP_DEF) $(REVB_DESIGN) $(REVB_LANE_VIEWS)
 model-selftest:
 	python3 model/rawenc_model.py --selftest
 
-# Every landing: the quick sign-off groups at both levels and of release
-# 1.1, the lane's flow, the top's placement with its checks, release 1.1's
-# early run and its clock check's benches, and our own simulations. The groups need no
+# Every landing: the quick sign-off groups at both levels and of releases
+# 1.1 and revision B1, the lane's flow, the top's placement with its checks,
+# the early runs of release 1.1 and revision B1, the clock check's and the
+# slice number's benches, and our own simulations. The groups need no
 # layout, so everything runs side by side and the mutants set the pace. Each step keeps its own thread count, output is printed a
 # step at a time, and every step runs even after one has failed.
 CI_JOBS := 6
 CI_STEPS := ci-groups-top ci-groups-eco ci-flow ci-top-flow early-eco ci-groups-lane model-selftest round-trip reset-xcheck \
 	eco-check-bad eco-check-test-mode check-floorplan-bad ci-groups-1g2 ci-flow-1g2 ci-top-flow-1g2 edge-grid edge-grid-bad \
-	ci-groups-revb ci-flow-revb ci-top-flow-revb check-floorplan-spare-bad
+	ci-groups-revb ci-flow-revb ci-top-flow-revb check-floorplan-spare-bad \
+	revb1-groups early-revb1 revb1-bench-bad reset-xcheck-revb1 reset-xcheck-revb1-bad
 
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target --keep-going $(CI_STEPS)
@@ -831,6 +899,79 @@ endef
 SRAM_LEAD_PS := 58
 sram_clocks = mkdir -p $(dir $(5)); LIB_FILES='$(4)' ODB=$(1)/6_final.odb SPEF=$(1)/6_final.spef SDC=$(2) CORNER=FF MIN_LEAD=$(3) \
 	$(PNR_RUN) flow/scripts/sram_clocks.tcl > $(5) 2>&1
+# Revision B1's own checks: flat timing, Vt share, scan shift through
+# every chain (the counter's flops with them), the four-state reset check
+# with the counter known after the reset, the SRAM clock lead, the
+# floorplan with its spare grid, and the classes of added cells (none)
+.PHONY: checks-revb1 flat-timing-revb1 vt-share-revb1 scan-shift-revb1 reset-xcheck-revb1
+.PHONY: sram-clocks-revb1 check-floorplan-top-revb1 added-cells-revb1
+checks-revb1: flat-timing-revb1 vt-share-revb1 scan-shift-revb1 reset-xcheck-revb1 sram-clocks-revb1 \
+	check-floorplan-top-revb1 added-cells-revb1
+
+flat-timing-revb1: build/flat/revb1/flat_ss.rpt build/flat/revb1/flat_ff.rpt
+
+vt-share-revb1: $(REVB1_RESULTS)/6_final.v
+	tclsh scripts/vt_share.tcl $(REVB1_RESULTS)/6_final.v
+
+scan-shift-revb1: $(REVB1_RESULTS)/6_final.v $(REVB_LANE_RESULTS)/6_final.v
+	OUT=build/scan/revb1 SRAM_MODELS='eco/models/fakeram*.v' SIM_DEFINES=-DSRAM_CLOCK_CHECK $(scan_shift) top $^
+
+reset-xcheck-revb1: $(REVB1_RTL_DIR)/.patched
+	RTL='$(REVB1_RTL_DIR)/*.v' MODELS='tb/models/ICGx1_ASAP7_75t_L.v eco/models/*.v' DEFINES='SRAM_CLOCK_CHECK SLICE_NUMBER' \
+	  OUT=build/probe/reset_xcheck_revb1 SIM4='$(SIM4)' scripts/reset_xcheck.sh
+
+# Setup at SS and hold at FF through each net that revision B1's change
+# touched, before and after, on sign-off's netlists and extraction, with
+# the wire that each adds and each spare's distance to its pins
+ECO_PATHS := build/check/revb1_paths
+ECO_PATHS_BEFORE ?= build/signoff/rawenc_revb
+ECO_PATHS_AFTER ?= build/signoff/rawenc_revb1
+
+# $(call eco_paths_session,RUN,CORNER,CHECK,LIBS,OUT)
+define eco_paths_session
+	NETLIST=$(1)/layout/final.v SPEF=$(1)/parasitics/$(2).spef DESIGN=rawenc SDC=$(REVB_TOP_SDC) LIB_FILES='$(4)' CHECK=$(3) \
+	NETS=$(REVB1_RESULTS)/6_0_eco_nets.txt OUT=$(5) \
+	  $(STA) -exit -threads 4 scripts/eco_paths.tcl > $(5:.tsv=.log) 2>&1 || (tail -5 $(5:.tsv=.log); exit 1)
+	grep -h '^eco_paths' $(5:.tsv=.log)
+endef
+
+.PHONY: eco-paths-revb1
+eco-paths-revb1: scripts/eco_paths.tcl scripts/eco_paths.py
+	mkdir -p $(ECO_PATHS)
+	$(call eco_paths_session,$(ECO_PATHS_BEFORE),SS,max,$(REVB_TOP_TIMING_LIBS),$(ECO_PATHS)/before_ss.tsv)
+	$(call eco_paths_session,$(ECO_PATHS_AFTER),SS,max,$(REVB_TOP_TIMING_LIBS),$(ECO_PATHS)/after_ss.tsv)
+	$(call eco_paths_session,$(ECO_PATHS_BEFORE),FF,min,$(REVB_TOP_FAST_LIBS),$(ECO_PATHS)/before_ff.tsv)
+	$(call eco_paths_session,$(ECO_PATHS_AFTER),FF,min,$(REVB_TOP_FAST_LIBS),$(ECO_PATHS)/after_ff.tsv)
+	python3 scripts/eco_paths.py --nets $(REVB1_RESULTS)/6_0_eco_nets.txt --eco-log $(REVB1_LOGS)/6_0_eco.log \
+	  --before-def $(REVB_TOP_RESULTS)/6_final.def --after-def $(REVB1_RESULTS)/6_final.def \
+	  --before-ss $(ECO_PATHS)/before_ss.tsv --after-ss $(ECO_PATHS)/after_ss.tsv \
+	  --before-ff $(ECO_PATHS)/before_ff.tsv --after-ff $(ECO_PATHS)/after_ff.tsv > $(ECO_PATHS)/table.rst
+	grep -h '^eco_paths' $(ECO_PATHS)/table.rst
+
+# A copy of the patched RTL whose counter keeps its value through the core
+# reset, on which the four-state check must fail
+.PHONY: reset-xcheck-revb1-bad
+reset-xcheck-revb1-bad: $(REVB1_RTL_DIR)/.patched
+	rm -rf build/probe/revb1_no_clear && mkdir -p build/probe/revb1_no_clear
+	cp $(REVB1_RTL_DIR)/*.v build/probe/revb1_no_clear/
+	sed -i "s/slice_number <= 4'd0;/slice_number <= slice_number;/" build/probe/revb1_no_clear/merger.v
+	! grep -q "slice_number <= 4'd0;" build/probe/revb1_no_clear/merger.v
+	! RTL='build/probe/revb1_no_clear/*.v' MODELS='tb/models/ICGx1_ASAP7_75t_L.v eco/models/*.v' DEFINES='SRAM_CLOCK_CHECK SLICE_NUMBER' \
+	  OUT=build/probe/reset_xcheck_revb1_bad SIM4='$(SIM4)' scripts/reset_xcheck.sh
+	grep -m1 'slice number' build/probe/reset_xcheck_revb1_bad/run.log
+
+sram-clocks-revb1: $(REVB1_RESULTS)/6_final.odb flow/scripts/sram_clocks.tcl
+	$(call sram_clocks,$(REVB1_RESULTS),$(REVB_TOP_SDC),$(SRAM_LEAD_PS),$(REVB_TOP_FAST_LIBS),build/check/revb1/sram_clocks_ff.log) \
+	  || (tail -15 build/check/revb1/sram_clocks_ff.log; exit 1)
+	grep -E '^SRAM|^sram_clocks' build/check/revb1/sram_clocks_ff.log
+
+check-floorplan-top-revb1: $(REVB1_RESULTS)/6_final.def $(REVB1_RESULTS)/6_0_eco_placement.txt
+	SPARES_USED=$(REVB1_RESULTS)/6_0_eco_placement.txt \
+	  $(call check_floorplan,top,$(REVB1_RESULTS)/6_final.def,$(CELL_LEFS) $(SRAM_LEFS) $(REVB_LANE_ABSTRACT)/rawenc_lane.lef,$(REVB_TOP_CONFIG))
+
+added-cells-revb1: $(REVB1_RESULTS)/6_final.odb
+	$(call added_cells,$(ADDED_CELLS)/top_revb1,$(REVB1_NETLIST),$(REVB1_RESULTS)/6_final.odb,$(REVB1_RESULTS)/6_final.spef,$(REVB_TOP_SDC),$(REVB_TOP_FAST_LIBS),$(REVB_TOP_TIMING_LIBS))
+
 .PHONY: sram-clocks-revb sram-clocks-bad
 sram-clocks-revb: $(REVB_TOP_RESULTS)/6_final.odb flow/scripts/sram_clocks.tcl
 	$(call sram_clocks,$(REVB_TOP_RESULTS),$(REVB_TOP_SDC),$(SRAM_LEAD_PS),$(REVB_TOP_FAST_LIBS),build/check/revb/sram_clocks_ff.log) \

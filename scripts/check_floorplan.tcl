@@ -390,6 +390,21 @@ if {[dict exists $settings SPARE_REGIONS]} {
   }
   set tolerance [setting SPARE_TOLERANCE]
 
+  # Spares that a change took, from its placement file (change's cell,
+  # spare), whose reason is the cell that each now holds
+  set spares_used [dict create]
+  set spares_seen [dict create]
+  if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    set handle [open $::env(SPARES_USED)]
+    while {[gets $handle line] >= 0} {
+      if {[string index $line 0] eq "#" || [llength $line] == 0} continue
+      if {[llength $line] != 2} { fail "unparsed line in $::env(SPARES_USED): $line"; continue }
+      dict set spares_used [lindex $line 1] [lindex $line 0]
+    }
+    close $handle
+    if {![dict size $spares_used]} { fail "$::env(SPARES_USED) names no spare" }
+  }
+
   # spare cells by group number and kind
   set groups {}
   set strays {}
@@ -439,10 +454,15 @@ if {[dict exists $settings SPARE_REGIONS]} {
     set dy [um [expr {$centre_y - $point_y}]]
     if {abs($dx) > $tolerance || abs($dy) > $tolerance} { lappend off_grid [format "%s by (%.2f, %.2f) um" $group $dx $dy] }
 
-    # inputs on the group's own tie cells, outputs unloaded
+    # inputs on the group's own tie cells, outputs unloaded, but for the
+    # spares that a change took
     set ties [list [dict get $cells tie_low] [dict get $cells tie_high]]
     dict for {kind inst} $cells {
       if {$kind in {tie_low tie_high}} continue
+      if {[dict exists $spares_used [$inst getName]]} {
+        dict set spares_seen [$inst getName] 1
+        continue
+      }
       foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
         set pin [[$iterm getMTerm] getName]
@@ -462,6 +482,15 @@ if {[dict exists $settings SPARE_REGIONS]} {
     if {[source_port [[$flop findITerm CLK] getNet]] ne "clk"} { lappend unclocked [$flop getName] }
     if {[source_port [[$flop findITerm SE] getNet]] ne "scan_en"} { lappend unenabled [$flop getName] }
     if {![dict exists $chained $flop]} { lappend unchained [$flop getName] }
+  }
+
+  if {[dict size $spares_used]} {
+    set unseen [lmap name [dict keys $spares_used] { if {[dict exists $spares_seen $name]} continue; set name }]
+    if {[llength $unseen]} {
+      fail "[llength $unseen] spares listed as used are not spare cells of the grid: [join [lrange $unseen 0 5] {, }]"
+    } else {
+      pass "[dict size $spares_used] spares taken by the change, each holding one of its cells, left out of the tie and load checks"
+    }
   }
 
   set found [expr {$count - [llength $missing]}]
