@@ -588,6 +588,80 @@ sign-off is therefore smaller than release 1.1's: +0.7 ps in a tile and
 analysed for revision B, as for the releases, and the Crosstalk section
 above applies to it.
 
+Timers
+~~~~~~
+
+Revision B was laid out and timed in the flow by the layout tool, and
+signed off by the open timer (OpenROAD), which also runs the read-backs.
+The two timers disagree on cells with two inputs on one net, which
+synthesis makes often. The layout tool times such inputs as switching
+together, and the open timer takes the slowest of the cell's Liberty
+tables for the input that switches. On the top's worst path an OA331x1
+(``_33724_``, A1 and B1 on one net) reads 37.7 ps in the layout tool and
+34.2 ps in the open timer before the derates, and 34.2 ps is the slowest
+of the seven tables that the library gives from A1 to Y. The layout tool
+is the harsher of the two there, and for hold at the tile's ``row_data``
+inputs as well. Each level's worst slack under its own constraints is:
+
+==================  ===============  ===============  ===============  ===============
+Level and check     Layout tool,     Layout tool,     Open timer,      Open timer,
+                    flow's           sign-off's       flow's           sign-off's
+                    extraction       extraction       extraction       extraction
+==================  ===============  ===============  ===============  ===============
+Lane, setup, SS     +14.9 ps         +18.8 ps         +15.1 ps         +19.5 ps
+Lane, hold, FF      +1.1 ps          +0.7 ps          +1.1 ps          +0.7 ps
+Top, setup, SS      +64.1 ps         +72.9 ps         +68.6 ps         +77.4 ps
+Top, hold, FF       +3.1 ps          +2.3 ps          +3.2 ps          +2.3 ps
+==================  ===============  ===============  ===============  ===============
+
+The first column is the flow's final reports and the last is sign-off's.
+An SoC that times the block's own paths in either timer on either
+extraction therefore keeps at least +64.1 ps of setup and +2.3 ps of hold
+at the top and +14.9 and +0.7 ps in a tile (run views-sta-1). The
+extraction moves setup more than the timer does, by 8.8 ps at the top.
+The first read-back, which holds the open timer's reading of the views to
+the flow's final reports, fails on the 4.5 ps between the two timers and
+is listed as open.
+
+``make views-revb-sta`` reads the Liberty views back in the open timer
+alone. Each view is timed as one instance with the constraints it was
+written from, beside the routed level timed with the same constraints,
+and every port's slack and each clock's insertion are compared. Note that
+the views' clock-to-output arcs carry no OCV derate while their setup and
+hold checks include it. The SoC must therefore apply its cell derates to
+the macro's delay arcs as to any cell's, as this read-back does. A view
+passes within 1.5 ps, the largest difference that the layout tool's own
+timing of the same layout showed against the views it wrote (1.1 ps).
+``rst_n`` is not judged, because its bound ignores clock latency, which
+no Liberty arc can carry. The read-back fails on revision B's views.
+Kinder means that the views promise more slack than the routed level:
+
+==========================  =====  =====================  =====================  ==================
+Comparison, extraction      Arcs   Kinder by over 1.5 ps  Harsher by over 1.5    ``clk`` insertion
+                                                          ps
+==========================  =====  =====================  =====================  ==================
+Top, setup, sign-off's      124    12, up to +14.3 ps     75, up to -14.4 ps     -5.3 to -6.4 ps
+Top, setup, flow's          124    2, up to +5.5 ps       none                   within 0.1 ps
+Top, hold, sign-off's       200    78, up to +11.1 ps     111, up to -13.0 ps    -5.3 to -7.3 ps
+Top, hold, flow's           200    none                   2, up to -2.5 ps       within 0.1 ps
+Lane, setup, sign-off's     358    3, up to +1.8 ps       118, up to -5.4 ps     -0.2 to -0.3 ps
+Lane, setup, flow's         358    none                   none                   within 0.1 ps
+Lane, hold, sign-off's      358    1, +1.6 ps             81, up to -6.9 ps      -0.2 to -0.5 ps
+Lane, hold, flow's          358    none                   81, up to -6.7 ps      within 0.1 ps
+==========================  =====  =====================  =====================  ==================
+
+Setup is read at SS and hold at FF. Most of the difference comes from the
+extraction: the views were written on the flow's extraction, and
+sign-off's, which gives the vias their own resistance, reads the top's
+``clk`` tree 5 to 7 ps slower and moves port paths by up to 15 ps either
+way. On the flow's extraction the top's views are kinder only at
+``in_ready`` and ``out_valid`` (+5.5 and +4.3 ps in setup), where the open
+timer propagates a slower slew through the reset path. Until the views
+are written from sign-off's extraction, an integrator should take the
+kinder figures off the margins at those ports, up to 14.3 ps of setup at
+``out_valid`` and 11.1 ps of hold at ``scan_in``, and read the top's
+``clk`` insertion as up to 7.3 ps longer than the views give.
+
 Estimates and open items
 ------------------------
 
