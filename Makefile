@@ -432,26 +432,19 @@ eco-check-test-mode: build/eco/test_mode/model/bench build/eco/test_mode_bad/mod
 	! build/eco/test_mode_bad/model/bench > build/eco/test_mode_bad/run.log 2>&1
 	grep -m1 'u_macro: macro clock edge without an access' build/eco/test_mode_bad/run.log
 
-# Both levels from a clean checkout to GDS, then release 1.1's ECO on the
-# top and the 1.2 GHz grade's lane and top, sign-off of each, lanes before
-# their tops, and the project's own checks. Every step runs, and the
-# target fails if any of them failed. SIGNOFF_FLAGS=--release runs the
-# release bars.
+# Every level from a clean checkout to GDS, ECOs included, the sign-off
+# of each configuration and the project's own checks, side by side within
+# a budget of RELEASE_CORES and RELEASE_MEMORY_GB. The release table pins
+# each run's threads and memory and names the runs that it waits for. The
+# builds go one at a time, and each lane is signed off before its tops.
+# Every run goes ahead after another has failed, except those whose build
+# failed, and the target then fails. build/signoff/release_schedule.tsv
+# records when each run started and ended, and its verdict.
+# SIGNOFF_FLAGS=--release runs the release bars.
 SIGNOFF_FLAGS ?=
-signoff: lane top eco eco-rtl lane-1g2 top-1g2 grade-rtl lane-revb top-revb revb-rtl
-	status=0; \
-	signoff run signoff/rawenc_lane.toml $(SIGNOFF_FLAGS) -j 8 --out build/signoff/rawenc_lane || status=1; \
-	signoff run signoff/rawenc.toml $(SIGNOFF_FLAGS) -j 8 --out build/signoff/rawenc || status=1; \
-	signoff run signoff/rawenc_eco.toml $(SIGNOFF_FLAGS) -j 8 --out build/signoff/rawenc_eco || status=1; \
-	signoff run signoff/rawenc_lane_1g2.toml $(SIGNOFF_FLAGS) -j 8 --out build/signoff/rawenc_lane_1g2 || status=1; \
-	signoff run signoff/rawenc_1g2.toml $(SIGNOFF_FLAGS) -j 8 --out build/signoff/rawenc_1g2 || status=1; \
-	signoff run signoff/rawenc_lane_revb.toml $(SIGNOFF_FLAGS) -j 8 --out build/signoff/rawenc_lane_revb || status=1; \
-	signoff run signoff/rawenc_revb.toml $(SIGNOFF_FLAGS) -j 8 --out build/signoff/rawenc_revb || status=1; \
-	$(MAKE) --no-print-directory round-trip reset-xcheck flat-timing vt-share scan-shift-lane scan-shift-top || status=1; \
-	$(MAKE) --no-print-directory reset-xcheck-eco flat-timing-eco vt-share-eco scan-shift-eco || status=1; \
-	$(MAKE) --no-print-directory checks-1g2 || status=1; \
-	$(MAKE) --no-print-directory checks-revb || status=1; \
-	exit $$status
+signoff: scripts/release_runs.py $(RELEASE_TABLE)
+	$(release_runs) run $(RELEASE_TABLE) --cores $(RELEASE_CORES) --memory-gb $(RELEASE_MEMORY_GB) \
+	  --signoff-flags '$(SIGNOFF_FLAGS)' --record build/signoff/release_schedule.tsv --logs build/signoff/release_logs
 
 # own checks on the final netlists
 .PHONY: flat-timing vt-share scan-shift-lane scan-shift-top scan-shift-bad
@@ -626,7 +619,7 @@ runs/rawenc_revb1_change.png: $(REVB1_RESULTS)/6_final.def $(REVB1_RESULTS)/6_0_
 	mkdir -p build/pictures
 	python3 scripts/eco_picture_def.py $< $(REVB1_RESULTS)/6_0_eco_nets.txt build/pictures/revb1_change.def
 	QT_QPA_PLATFORM=offscreen LEF_FILES='$(CELL_LEFS) $(SRAM_LEFS) $(REVB_LANE_ABSTRACT)/rawenc_lane.lef' DEF=build/pictures/revb1_change.def \
-	  AREA='255 88 440 138' WIDTH=1000 IMAGE=build/pictures/rawenc_revb1_change.png \
+	  AREA='255 88 440 138' WIDTH=800 IMAGE=build/pictures/rawenc_revb1_change.png \
 	  openroad -exit -no_splash -threads 2 scripts/eco_picture.tcl > build/pictures/rawenc_revb1_change.log 2>&1 \
 	  || (tail -5 build/pictures/rawenc_revb1_change.log; exit 1)
 	test $$(stat -c %s build/pictures/rawenc_revb1_change.png) -lt 204800 || (echo "the picture is over 200 KB"; exit 1)
@@ -969,8 +962,10 @@ check-floorplan-top-revb1: $(REVB1_RESULTS)/6_final.def $(REVB1_RESULTS)/6_0_eco
 	SPARES_USED=$(REVB1_RESULTS)/6_0_eco_placement.txt \
 	  $(call check_floorplan,top,$(REVB1_RESULTS)/6_final.def,$(CELL_LEFS) $(SRAM_LEFS) $(REVB_LANE_ABSTRACT)/rawenc_lane.lef,$(REVB_TOP_CONFIG))
 
+# Revision B1's cells are revision B's, so they are classed against
+# revision B's synthesis, and every class must come out as revision B's.
 added-cells-revb1: $(REVB1_RESULTS)/6_final.odb
-	$(call added_cells,$(ADDED_CELLS)/top_revb1,$(REVB1_NETLIST),$(REVB1_RESULTS)/6_final.odb,$(REVB1_RESULTS)/6_final.spef,$(REVB_TOP_SDC),$(REVB_TOP_FAST_LIBS),$(REVB_TOP_TIMING_LIBS))
+	$(call added_cells,$(ADDED_CELLS)/top_revb1,$(REVB_TOP_NETLIST),$(REVB1_RESULTS)/6_final.odb,$(REVB1_RESULTS)/6_final.spef,$(REVB_TOP_SDC),$(REVB_TOP_FAST_LIBS),$(REVB_TOP_TIMING_LIBS))
 
 .PHONY: sram-clocks-revb sram-clocks-bad
 sram-clocks-revb: $(REVB_TOP_RESULTS)/6_final.odb flow/scripts/sram_clocks.tcl
@@ -1030,8 +1025,9 @@ check-floorplan-spare-bad: $(REVB_LANE_DEF) scripts/drop_spare_group.py
 	grep '^FAIL: spare groups: 24 of 25, spare_g12 missing$$' $(SPARE_BAD)/check.log
 
 # the integration table of spare cells, from both routed levels
-spare-table: $(REVB_LANE_RESULTS)/6_final.def $(REVB_TOP_RESULTS)/6_final.def scripts/spare_table.py
-	python3 scripts/spare_table.py --lane $(REVB_LANE_RESULTS)/6_final.def --top $(REVB_TOP_RESULTS)/6_final.def --out doc/spare_cells.rst
+spare-table: $(REVB_LANE_RESULTS)/6_final.def $(REVB_TOP_RESULTS)/6_final.def $(REVB1_RESULTS)/6_final.def scripts/spare_table.py
+	python3 scripts/spare_table.py --lane $(REVB_LANE_RESULTS)/6_final.def --top $(REVB_TOP_RESULTS)/6_final.def \
+	  --changed $(REVB1_RESULTS)/6_final.def --out doc/spare_cells.rst
 
 # tile hold offset
 # Hold slack at FF of every tile endpoint, timed flat with revision B's
