@@ -466,3 +466,70 @@ revb-1 and revb-2.
      - triage-1g2, revb-diagnosis
      - passes: the tile gives up 11.1 ps on its inputs and 4.6 ps on its
        outputs (432 and 439 ps); flat setup at 889 ps +14.9 ps (revb-3)
+
+Revision B1 review
+------------------
+
+The plan for revision B1, the slice number made from revision B's spare
+cells by a change of metal alone, was reviewed in the same way. The covers
+ran in revb1-bench and revb1-1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - J1
+     - A frame is 34,560 slices, so the last slice of every frame carries
+       15, and a core reset there makes the next slice 0, which is the
+       counter's own wrap. The decoder would see neither the reset nor the
+       lost slices.
+     - serious
+     - The number is 0 only for the first slice after a core reset, then 1
+       to 15, and it wraps from 15 to 1.
+     - the bench's ``slice_number`` run (a core reset in mid-traffic, two
+       wraps from 15 to 1), and ``make revb1-bench-bad`` with a counter
+       that wraps to 0
+     - passes: every slice's field equals the model's, and the broken
+       counter fails the run (revb1-bench)
+   * - J2
+     - The frozen checks compared the change with revision B as the same
+       run rebuilt it, not with release 1.3's masks.
+     - serious
+     - Digests of release 1.3's placement and wiring, layer by layer, the
+       tile's included, are committed (``eco/release_1.3.digests``, from
+       release 1.3's own build). The build holds revision B to them before
+       the change and revision B1's cells and upper layers after it, and
+       stops on a mismatch.
+     - ``make digests-revb`` and ``digests-revb1`` in the build of
+       ``top-revb1``; ``make digests-bad`` with one cell moved by a site,
+       an M5 wire and a via between M4 and M5 moved
+     - passes: revision B matches on all 58 items, revision B1 changes the
+       top's M1 to M4 and V1 to V3 only, and each bad copy fails (revb1-1)
+   * - J3
+     - Advancing at a slice's last read gave header word 1 the right
+       number only while that read came after the word passed the back
+       stage.
+     - minor
+     - The counter advances as header word 1 passes the back stage, and
+       that word carries the value from before the advance.
+     - the ``slice_number`` run on the smallest slices the coder makes (34
+       words, four a lane, since a block takes at least 74 bits), and
+       ``make revb1-bench-bad`` with the advance on header word 0
+     - passes (revb1-bench); a slice of one word a lane cannot be made, so
+       that case was not run
+   * - J4
+     - A fallback to upper layers would break the frozen layers from V4 up
+       with its first net.
+     - minor
+     - No fallback. The change routes on M2 to M4, with M1 for pin access,
+       and a net that cannot route so stops the build.
+     - the ``frozen`` check of ``rawenc_revb1`` with layers V4 to M9, and
+       ``make digests-revb1``
+     - passes: 16 frozen items, no cell added, removed, resized or moved,
+       61 nets rerouted (revb1-1)

@@ -662,6 +662,23 @@ kinder figures off the margins at those ports, up to 14.3 ps of setup at
 ``out_valid`` and 11.1 ps of hold at ``scan_in``, and read the top's
 ``clk`` insertion as up to 7.3 ps longer than the views give.
 
+Revision B1
+-----------
+
+Revision B1 adds the slice number to bits 39:36 of header word 1, as the
+interface description gives it, and changes nothing else of the output,
+the ring or the ports. It is revision B's layout with seven masks changed,
+M1, V1, M2, V2, M3, V3 and M4: every cell, pin and supply and every layer
+from V4 up are release 1.3's (run revb1-1). ``make views-revb1`` writes its
+views into ``build/views/revb1/``. Against revision B's views the clock
+insertion of both clocks is the same, and every port arc is within 1.5 ps
+but two: the clock to output of ``out_data[58]`` is 14.8 ps later at SS
+and 7.3 ps later at FF, and that of ``out_data[48]`` 13.4 and 6.4 ps
+later, because the change's wires run beside their paths in the merger.
+Both keep the output budget at sign-off. The views' minimum period is
+851.3 ps. The spares that remain are listed in the Revision B1 section of
+the spare cell table (``doc/spare_cells.rst``).
+
 Estimates and open items
 ------------------------
 

@@ -37,10 +37,10 @@ advance_inv   inv_x4  A=advance Y=advance_n
 advance_buf   inv_x4  A=advance_n Y=advance_x
 
 # the count, true, for the step's gates, so that each flop drives only its
-# own bit's inverter, select and field
+# own bit's inverter, select and field (bit 2's step and carry take it in
+# complement)
 count0_inv    inv     A=count0_n Y=count0
 count1_inv    inv     A=count1_n Y=count1
-count2_inv    inv     A=count2_n Y=count2
 count3_inv    inv     A=count3_n Y=count3
 
 # carries of the step, kept off the inverters: carry2_n = not (bits 0 and
@@ -80,5 +80,5 @@ field39_inv   inv   A=field39_n Y=SINK39 in=g06
 
 # The carries lie on the change's longest path, seven gates from the flops
 # back to them, so their nets count three times in placement.
-weight 3 count0 count1 count2 count3 carry2_n carry3 both2_n both3_n
+weight 3 count0 count1 count3 carry2_n carry3 both2_n both3_n
 weight 3 step0_n step1_n step2_n step3_n pick0_n pick1_n pick2_n pick3_n

@@ -50,6 +50,10 @@ revb-3          both, rev.   sign-off    +19.5,   0      +0.7,     0, 1        0
                 B            (4)         +77.4           +2.3                  n/a     5,575
 release-1.3     all seven    release     +19.5,   0      +0.7,     0, 1        0       5,255,
                                          +77.4           +2.3                          5,575
+revb1-bench     rev. B1 top  bench       n/a      n/a    n/a       n/a         n/a     n/a
+views-sta-1     both, rev.   read-back   +19.5,   0      +0.7,     n/a         n/a     n/a
+                B                        +77.4           +2.3
+revb1-1         rev. B1 top  sign-off    +77.4    0      +2.3      n/a (5)     0       5,575
 flat-2          both         flat        +24.3    0      +6.9      n/a         n/a     n/a
 flat-1          both         flat        +24.3    0      +4.1      n/a         n/a     n/a
 ==============  ===========  ==========  =======  =====  ========  ==========  ======  ===========
@@ -60,3 +64,5 @@ flat-1          both         flat        +24.3    0      +4.1      n/a         n
     and the router ended with no violation.
 (4) the lane's full run passed; the top's ran every group but drc, which
     the release run covers.
+(5) a change of metal alone, routed in a scratch design with every other
+    wire held; the router ended with no violation.

@@ -101,3 +101,18 @@ rawenc_revb,setup_slack_ns,0.077402
 rawenc_revb,synth_cells,26081
 rawenc_revb,timed_endpoints,45381
 rawenc_revb,wire_length_um,438055
+rawenc_revb1,bench_header_latency_cycles,408
+rawenc_revb1,bench_slice_cycles,297
+rawenc_revb1,cell_area_um2,5574.78
+rawenc_revb1,core_area_um2,104845
+rawenc_revb1,die_area_um2,104845
+rawenc_revb1,excepted_endpoints,2036
+rawenc_revb1,exceptions,17
+rawenc_revb1,hold_slack_ns,0.002326
+rawenc_revb1,max_delays_ns,0.889
+rawenc_revb1,period_ns,0.889
+rawenc_revb1,power_mw,126.365
+rawenc_revb1,setup_slack_ns,0.077409
+rawenc_revb1,synth_cells,26601
+rawenc_revb1,timed_endpoints,45389
+rawenc_revb1,wire_length_um,440037
