@@ -7,13 +7,13 @@ DIGESTS_WORK := build/digests
 DIGESTS_LEFS := $(addprefix --lef ,$(CELL_LEFS))
 DIGESTS_CHECK = python3 $(DIGESTS_SCRIPT) check --digests $(DIGESTS) $(DIGESTS_LEFS)
 
-REVB_TOP_DEF := $(REVB_TOP_RESULTS)/6_final.def
-REVB_LANE_DEF := $(REVB_LANE_RESULTS)/6_final.def
+DIGESTS_REVB_TOP_DEF := $(REVB_TOP_RESULTS)/6_final.def
+DIGESTS_REVB_LANE_DEF := $(REVB_LANE_RESULTS)/6_final.def
 REVB1_TOP_RESULTS ?= build/flow/top_revb1/results/asap7/rawenc/revb1
-REVB1_TOP_DEF := $(REVB1_TOP_RESULTS)/6_final.def
+DIGESTS_REVB1_TOP_DEF := $(REVB1_TOP_RESULTS)/6_final.def
 
-digests_revb = $(DIGESTS_CHECK) --profile base --top $(REVB_TOP_DEF) --lane $(REVB_LANE_DEF)
-digests_revb1 = $(DIGESTS_CHECK) --profile metal --top $(REVB1_TOP_DEF) --lane $(REVB_LANE_DEF) --against $(REVB_TOP_DEF)
+digests_revb = $(DIGESTS_CHECK) --profile base --top $(DIGESTS_REVB_TOP_DEF) --lane $(DIGESTS_REVB_LANE_DEF)
+digests_revb1 = $(DIGESTS_CHECK) --profile metal --top $(DIGESTS_REVB1_TOP_DEF) --lane $(DIGESTS_REVB_LANE_DEF) --against $(DIGESTS_REVB_TOP_DEF)
 
 .PHONY: digests-revb digests-revb1 digests-bad digests-release
 
@@ -30,12 +30,12 @@ digests-revb1: $(DIGESTS) $(DIGESTS_SCRIPT)
 REVB_DIGESTS_OK := $(DIGESTS_WORK)/revb.ok
 REVB1_DIGESTS_OK := $(DIGESTS_WORK)/revb1.ok
 
-$(REVB_DIGESTS_OK): $(REVB_TOP_DEF) $(REVB_LANE_DEF) $(DIGESTS) $(DIGESTS_SCRIPT)
+$(REVB_DIGESTS_OK): $(DIGESTS_REVB_TOP_DEF) $(DIGESTS_REVB_LANE_DEF) $(DIGESTS) $(DIGESTS_SCRIPT)
 	mkdir -p $(@D)
 	set -o pipefail; $(digests_revb) | tee $(@:.ok=.log)
 	touch $@
 
-$(REVB1_DIGESTS_OK): $(REVB1_TOP_DEF) $(REVB_DIGESTS_OK)
+$(REVB1_DIGESTS_OK): $(DIGESTS_REVB1_TOP_DEF) $(REVB_DIGESTS_OK)
 	set -o pipefail; $(digests_revb1) | tee $(@:.ok=.log)
 	touch $@
 
@@ -46,17 +46,17 @@ $(REVB1_DIGESTS_OK): $(REVB1_TOP_DEF) $(REVB_DIGESTS_OK)
 DIGESTS_BAD := $(DIGESTS_WORK)/bad
 DIGESTS_CONTROL := ^top layer M3 .*1 removed, 1 added
 
-digests_expect = $(DIGESTS_CHECK) --partial --profile $(1) --top $(DIGESTS_BAD)/$(2).def --against $(REVB_TOP_DEF) \
+digests_expect = $(DIGESTS_CHECK) --partial --profile $(1) --top $(DIGESTS_BAD)/$(2).def --against $(DIGESTS_REVB_TOP_DEF) \
 	  > $(DIGESTS_BAD)/$(2).log; status=$$?; cat $(DIGESTS_BAD)/$(2).log; \
 	if [ $$status -ne $(3) ] || ! grep -Eq '$(4)' $(DIGESTS_BAD)/$(2).log; then \
 	  echo "digests-bad: $(2) under the $(1) profile did not end as expected (exit $$status)"; exit 1; fi
 
 digests-bad: $(DIGESTS) $(DIGESTS_SCRIPT) scripts/move_def_shape.py
 	mkdir -p $(DIGESTS_BAD)
-	python3 scripts/move_def_shape.py --cell $(REVB_TOP_DEF) $(DIGESTS_BAD)/cell_moved.def
-	python3 scripts/move_def_shape.py --wire M5 $(REVB_TOP_DEF) $(DIGESTS_BAD)/m5_moved.def
-	python3 scripts/move_def_shape.py --via VIA45 $(REVB_TOP_DEF) $(DIGESTS_BAD)/via45_moved.def
-	python3 scripts/move_def_shape.py --wire M3 $(REVB_TOP_DEF) $(DIGESTS_BAD)/m3_moved.def
+	python3 scripts/move_def_shape.py --cell $(DIGESTS_REVB_TOP_DEF) $(DIGESTS_BAD)/cell_moved.def
+	python3 scripts/move_def_shape.py --wire M5 $(DIGESTS_REVB_TOP_DEF) $(DIGESTS_BAD)/m5_moved.def
+	python3 scripts/move_def_shape.py --via VIA45 $(DIGESTS_REVB_TOP_DEF) $(DIGESTS_BAD)/via45_moved.def
+	python3 scripts/move_def_shape.py --wire M3 $(DIGESTS_REVB_TOP_DEF) $(DIGESTS_BAD)/m3_moved.def
 	$(call digests_expect,base,cell_moved,1,^FAIL: .*top components)
 	$(call digests_expect,metal,m5_moved,1,^FAIL: .*top layer M5)
 	$(call digests_expect,metal,via45_moved,1,^FAIL: .*top layer V4)
@@ -68,7 +68,7 @@ digests-bad: $(DIGESTS) $(DIGESTS_SCRIPT) scripts/move_def_shape.py
 digests-release:
 	@test -n "$(RELEASE_BUILD)" || { echo "digests-release: give RELEASE_BUILD=<the release's build folder>"; exit 1; }
 	python3 $(DIGESTS_SCRIPT) write $(DIGESTS_LEFS) \
-	  --top $(patsubst build/%,$(RELEASE_BUILD)/%,$(REVB_TOP_DEF)) \
-	  --lane $(patsubst build/%,$(RELEASE_BUILD)/%,$(REVB_LANE_DEF)) \
+	  --top $(patsubst build/%,$(RELEASE_BUILD)/%,$(DIGESTS_REVB_TOP_DEF)) \
+	  --lane $(patsubst build/%,$(RELEASE_BUILD)/%,$(DIGESTS_REVB_LANE_DEF)) \
 	  --source "$(DIGESTS_SOURCE)" --command "make digests-release RELEASE_BUILD=<build folder>" \
 	  --output $(DIGESTS)
