@@ -61,6 +61,7 @@ REVB_DIGESTS_OK := build/digests/revb.ok
 REVB1_DIGESTS_OK := build/digests/revb1.ok
 
 include tools/flow.mk
+include tools/mutants.mk
 include $(sort $(wildcard mk/*.mk))
 include tools/views_sta.mk
 
