@@ -445,7 +445,7 @@ eco-check-test-mode: build/eco/test_mode/model/bench build/eco/test_mode_bad/mod
 SIGNOFF_FLAGS ?=
 signoff: scripts/release_runs.py $(RELEASE_TABLE)
 	$(release_runs) run $(RELEASE_TABLE) --cores $(RELEASE_CORES) --memory-gb $(RELEASE_MEMORY_GB) \
-	  --signoff-flags='$(SIGNOFF_FLAGS)' --record build/signoff/release_schedule.tsv --logs build/signoff/release_logs
+	  $(call release_flags,$(SIGNOFF_FLAGS)) --record build/signoff/release_schedule.tsv --logs build/signoff/release_logs
 
 # own checks on the final netlists
 .PHONY: flat-timing vt-share scan-shift-lane scan-shift-top scan-shift-bad

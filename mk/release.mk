@@ -6,6 +6,10 @@ RELEASE_CORES ?= 15
 RELEASE_MEMORY_GB ?= 47
 RELEASE_TABLE := signoff/release_runs.tsv
 release_runs = python3 scripts/release_runs.py
+# $(call release_flags,FLAGS): the sign-off flags as one argument of the
+# scheduler, in the same form for make signoff and for its test. Written
+# as two arguments, a flag such as --release is read as the scheduler's own.
+release_flags = --signoff-flags='$(1)'
 
 .PHONY: release-plan release-summary release-runs-test release-runs-bad
 
@@ -32,8 +36,11 @@ release-runs-test: scripts/release_runs.py $(RELEASE_TABLE)
 	rm -rf $(RELEASE_TEST)
 	mkdir -p $(RELEASE_TEST)
 	! $(release_runs) run $(RELEASE_TABLE) $(RELEASE_STAND_IN) --fail rawenc_lane_1g2 --fail build_top_revb \
+	  $(call release_flags,--release) \
 	  --record $(RELEASE_TEST)/schedule.tsv --logs $(RELEASE_TEST)/logs > $(RELEASE_TEST)/run.log
 	tail -25 $(RELEASE_TEST)/run.log
+	grep -q '^stands in for: signoff run signoff/rawenc_revb1.toml --release -j 7 --out build/signoff/rawenc_revb1$$' \
+	  $(RELEASE_TEST)/logs/rawenc_revb1.log
 	grep -q '^release_runs: FAIL: 3 of [0-9]* runs failed or were not run: build_top_revb, checks_revb, rawenc_lane_1g2$$' $(RELEASE_TEST)/run.log
 	$(release_runs) verify $(RELEASE_TABLE) --cores $(RELEASE_CORES) --memory-gb $(RELEASE_MEMORY_GB) \
 	  --record $(RELEASE_TEST)/schedule.tsv $(RELEASE_FAILS)

@@ -211,17 +211,23 @@ def session_memory_kb():
 
 # running
 
+def real_command(row, signoff_flags):
+    if row["kind"] == "signoff":
+        return ["signoff", "run", row["run"], *signoff_flags, "-j", str(row["threads"]), "--out", row["out"]]
+    return ["make", "--no-print-directory", "-j", "1", f"THREADS={row['threads']}", *row["targets"]]
+
+
 def command_for(row, signoff_flags, stand_in, failing):
     if stand_in is not None:
         seconds = row["minutes"] * stand_in
         code = 1 if row["name"] in failing else 0
         verdict = "FAIL" if code else "PASS"
         text = f"SIGNOFF {verdict} {row['name']}: stand-in" if row["kind"] == "signoff" else f"stand-in {row['name']} exit {code}"
-        script = f"import sys, time; time.sleep({seconds!r}); print({text!r}); sys.exit({code})"
+        # the stand-in names the command that it stands for
+        stands_for = "stands in for: " + shlex.join(real_command(row, signoff_flags))
+        script = f"import sys, time; time.sleep({seconds!r}); print({stands_for!r}); print({text!r}); sys.exit({code})"
         return [sys.executable, "-c", script]
-    if row["kind"] == "signoff":
-        return ["signoff", "run", row["run"], *signoff_flags, "-j", str(row["threads"]), "--out", row["out"]]
-    return ["make", "--no-print-directory", "-j", "1", f"THREADS={row['threads']}", *row["targets"]]
+    return real_command(row, signoff_flags)
 
 
 def verdict_of(row, log_path):
