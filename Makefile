@@ -740,14 +740,16 @@ model-selftest:
 # Every landing: the quick sign-off groups at both levels and of releases
 # 1.1 and revision B1, the lane's flow, the top's placement with its checks,
 # the early runs of release 1.1 and revision B1, the clock check's and the
-# slice number's benches, and our own simulations. The groups need no
-# layout, so everything runs side by side and the mutants set the pace. Each step keeps its own thread count, output is printed a
-# step at a time, and every step runs even after one has failed.
+# slice number's benches, the release scheduler's tests, and our own
+# simulations. The groups need no layout, so everything runs side by side
+# and the mutants set the pace. Each step keeps its own thread count,
+# output is printed a step at a time, and every step runs even after one
+# has failed.
 CI_JOBS := 6
 CI_STEPS := ci-groups-top ci-groups-eco ci-flow ci-top-flow early-eco ci-groups-lane model-selftest round-trip reset-xcheck \
 	eco-check-bad eco-check-test-mode check-floorplan-bad ci-groups-1g2 ci-flow-1g2 ci-top-flow-1g2 edge-grid edge-grid-bad \
 	ci-groups-revb ci-flow-revb ci-top-flow-revb check-floorplan-spare-bad \
-	revb1-groups early-revb1 revb1-bench-bad reset-xcheck-revb1 reset-xcheck-revb1-bad
+	revb1-groups early-revb1 revb1-bench-bad reset-xcheck-revb1 reset-xcheck-revb1-bad release-runs-test release-runs-bad
 
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target --keep-going $(CI_STEPS)
