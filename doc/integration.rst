@@ -13,6 +13,9 @@ What the block does at its ports is given in the RAW encoder interface,
 and how it is built in the RAW encoder specification. The figures here come
 from the top's layout of run top-route-4 and the lane's of run lane-route-3
 (the layout of lane-route-2, unchanged), as ``make views`` writes them.
+The sections below give what each later release changes. At 1.125 GHz
+the SoC should take release 1.4, which is revision B1 (run release-1.4),
+and for the 1.2 GHz grade release 1.2.
 
 Views
 -----
@@ -504,7 +507,8 @@ Revision B is the same block at the same pins and period as release 1.1,
 laid out again from release 1.1's RTL with fewer hold buffers and with
 spare cells for metal-only fixes (runs revb-diagnosis, revb-1, revb-2 and
 revb-3). Both levels give SIGNOFF PASS, and release 1.3 is revision B (run
-release-1.3). The SoC should take it in place of release 1.1. The figures below are revb-3's, and
+release-1.3). It took the place of release 1.1, and release 1.4
+(revision B1, below) takes its place. The figures below are revb-3's, and
 ``make views-revb`` writes its views into ``build/views/revb/`` under the
 same names as above, with its own tile views beside them.
 
@@ -665,8 +669,9 @@ kinder figures off the margins at those ports, up to 14.3 ps of setup at
 Revision B1
 -----------
 
-Revision B1 adds the slice number to bits 39:36 of header word 1, as the
-interface description gives it, and changes nothing else of the output,
+Release 1.4 is revision B1 (run release-1.4), and the SoC should take it
+in place of release 1.3. Revision B1 adds the slice number to bits 39:36
+of header word 1, as the interface description gives it, and changes nothing else of the output,
 the ring or the ports. It is revision B's layout with seven masks changed,
 M1, V1, M2, V2, M3, V3 and M4: every cell, pin and supply and every layer
 from V4 up are release 1.3's (run revb1-1). ``make views-revb1`` writes its

@@ -55,6 +55,8 @@ views-sta-1     both, rev.   read-back   +19.5,   0      +0.7,     n/a         n
                 B                        +77.4           +2.3
 revb1-1         rev. B1 top  sign-off    +77.4    0      +2.3      n/a (5)     0       5,575
 mutants-1       both         mutants     n/a      n/a    n/a       n/a         n/a     n/a
+release-1.4     all eight    release     +19.5,   0      +0.7,     0, n/a (5)  0       5,255,
+                                         +77.4           +2.3                          5,575
 flat-2          both         flat        +24.3    0      +6.9      n/a         n/a     n/a
 flat-1          both         flat        +24.3    0      +4.1      n/a         n/a     n/a
 ==============  ===========  ==========  =======  =====  ========  ==========  ======  ===========
