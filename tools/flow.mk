@@ -348,16 +348,35 @@ REVB_TOP_CTS_SCRIPTS := $(REVB_CTS_SCRIPTS) flow/scripts/top_revb_cts_pre.tcl fl
 REVB_TOP_PLACE_SCRIPTS := flow/scripts/top_revb_place_post.tcl flow/scripts/port_buffers.tcl
 $(eval $(call top_rules,REVB_TOP))
 
+# revision B2's top: revision B1's RTL with the ring mended, on revision
+# B's lane, and the grade's second top: release 1.1's RTL with the same
+# mend, on the grade's lane
+REVB2_TOP_CONFIG := flow/top_revb2/config.mk
+REVB2_TOP_RESULTS := build/flow/top_revb2/results/asap7/rawenc/revb2
+REVB2_TOP_LOGS := build/flow/top_revb2/logs/asap7/rawenc/revb2
+REVB2_TOP_LANE := REVB_LANE
+REVB2_TOP_FLOORPLAN_SCRIPTS := $(REVB_TOP_FLOORPLAN_SCRIPTS)
+REVB2_TOP_CTS_SCRIPTS := $(REVB_TOP_CTS_SCRIPTS)
+REVB2_TOP_PLACE_SCRIPTS := $(REVB_TOP_PLACE_SCRIPTS)
+$(eval $(call top_rules,REVB2_TOP))
+
+GRADEB_TOP_CONFIG := flow/top_1g2b/config.mk
+GRADEB_TOP_RESULTS := build/flow/top_1g2b/results/asap7/rawenc/1g2b
+GRADEB_TOP_LOGS := build/flow/top_1g2b/logs/asap7/rawenc/1g2b
+GRADEB_TOP_LANE := GRADE_LANE
+$(eval $(call top_rules,GRADEB_TOP))
+
 # Hand-off views of the top for each release: GDS, the layout tool's
 # abstract, SS and FF Liberty, netlist and SPEF, each Liberty corner in a
 # session of its own. Release 1.0 (TOP) is the base variant, release 1.1
-# (ECO) the ECO's and the 1.2 GHz grade (GRADE_TOP) its own build, and
-# their rules are made at the end of this file. The Makefile finishes the
+# (ECO) the ECO's, and the grade, revision B, revision B2 and the grade's
+# second top each their own build. Their rules are made at the end of this
+# file. The Makefile finishes the
 # LEF and writes the constraints. What only feeds those steps stays in each
 # release's work folder. Each release has its model SDC, the level's
 # constraints without the port driver, which would count into every arc;
 # releases 1.0 and 1.1 share theirs.
-RELEASES := TOP ECO GRADE_TOP REVB_TOP
+RELEASES := TOP ECO GRADE_TOP REVB_TOP REVB2_TOP GRADEB_TOP
 TOP_VIEWS := build/views/rawenc
 TOP_VIEW_WORK := build/views/work
 ECO_VIEWS := build/views/eco/rawenc
@@ -366,11 +385,17 @@ GRADE_TOP_VIEWS := build/views/1g2/rawenc
 GRADE_TOP_VIEW_WORK := build/views/1g2/work
 REVB_TOP_VIEWS := build/views/revb/rawenc
 REVB_TOP_VIEW_WORK := build/views/revb/work
+REVB2_TOP_VIEWS := build/views/revb2/rawenc
+REVB2_TOP_VIEW_WORK := build/views/revb2/work
+GRADEB_TOP_VIEWS := build/views/1g2b/rawenc
+GRADEB_TOP_VIEW_WORK := build/views/1g2b/work
 VIEW_MODEL_SDC := $(TOP_VIEW_WORK)/rawenc_model.sdc
 TOP_MODEL_SDC := $(VIEW_MODEL_SDC)
 ECO_MODEL_SDC := $(VIEW_MODEL_SDC)
 GRADE_TOP_MODEL_SDC := $(GRADE_TOP_VIEW_WORK)/rawenc_model.sdc
 REVB_TOP_MODEL_SDC := $(VIEW_MODEL_SDC)
+REVB2_TOP_MODEL_SDC := $(VIEW_MODEL_SDC)
+GRADEB_TOP_MODEL_SDC := $(GRADE_TOP_MODEL_SDC)
 ECO_TIMING_LIBS := $(TOP_TIMING_LIBS)
 ECO_FAST_LIBS := $(TOP_FAST_LIBS)
 
@@ -468,6 +493,20 @@ build/flat/revb/flat_ss.rpt: $(REVB_FLAT_INPUTS)
 build/flat/revb/flat_ff.rpt: $(REVB_FLAT_INPUTS)
 	$(call flat_timing,$(FAST_LIBS) $(SRAM_LIBS),min,$@,$(REVB_TOP_RESULTS),$(REVB_LANE_RESULTS),$(REVB_TOP_SDC))
 
+REVB2_FLAT_INPUTS := $(call flat_inputs,$(REVB2_TOP_RESULTS),$(REVB_LANE_RESULTS),$(REVB2_TOP_SDC))
+build/flat/revb2/flat_ss.rpt: $(REVB2_FLAT_INPUTS)
+	$(call flat_timing,$(SLOW_LIBS) $(SRAM_LIBS),max,$@,$(REVB2_TOP_RESULTS),$(REVB_LANE_RESULTS),$(REVB2_TOP_SDC))
+
+build/flat/revb2/flat_ff.rpt: $(REVB2_FLAT_INPUTS)
+	$(call flat_timing,$(FAST_LIBS) $(SRAM_LIBS),min,$@,$(REVB2_TOP_RESULTS),$(REVB_LANE_RESULTS),$(REVB2_TOP_SDC))
+
+GRADEB_FLAT_INPUTS := $(call flat_inputs,$(GRADEB_TOP_RESULTS),$(GRADE_LANE_RESULTS),$(GRADEB_TOP_SDC))
+build/flat/1g2b/flat_ss.rpt: $(GRADEB_FLAT_INPUTS)
+	$(call flat_timing,$(SLOW_LIBS) $(SRAM_LIBS),max,$@,$(GRADEB_TOP_RESULTS),$(GRADE_LANE_RESULTS),$(GRADEB_TOP_SDC))
+
+build/flat/1g2b/flat_ff.rpt: $(GRADEB_FLAT_INPUTS)
+	$(call flat_timing,$(FAST_LIBS) $(SRAM_LIBS),min,$@,$(GRADEB_TOP_RESULTS),$(GRADE_LANE_RESULTS),$(GRADEB_TOP_SDC))
+
 .PHONY: flat-timing-placed
 flat-timing-placed: $(TOP_DEF) $(LANE_DEF)
 	LIB_FILES='$(SLOW_LIBS) $(SRAM_LIBS)' PARASITICS=none SDC=$(TOP_SDC) \
@@ -509,79 +548,3 @@ $(ECO_RESULTS)/6_final_ff.rpt: $(ECO_RESULTS)/6_final.odb flow/scripts/report_ti
 	$(call stage_timing,$<,$(TOP_SDC),$(TOP_FAST_LIBS),$(TOP_LOOPS),$@,extracted,min)
 
 $(foreach release,$(RELEASES),$(eval $(call top_view_rules,$(release))))
-
-# Revision B1: the patched RTL's synthesis, against which equivalence runs.
-# The layout is revision B's routed top changed in metal (flow/top_revb1).
-$(REVB1_NETLIST): $(REVB1_TOP_RTL) $(REVB_TOP_SDC) tools/synth.tcl $(REVB_LANE_ABSTRACT)/rawenc_lane_ss.lib
-	$(call synthesize,rawenc,$(REVB_TOP_SDC),$(REVB1_TOP_RTL),$(@D),rawenc_lane,$(SRAM_LIBS) $(REVB_LANE_ABSTRACT)/rawenc_lane_ss.lib)
-
-# Revision B1's change on revision B's routed top, as a flow variant of its
-# own: the cells onto spares, the changed nets routed in a scratch design
-# whose other wires are fixed, their wiring spliced into the patched DEF,
-# and the flow's final report and GDS steps from there.
-REVB1_CONFIG := flow/top_revb1/config.mk
-REVB1_RESULTS := build/flow/top_revb1/results/asap7/rawenc/revb1
-REVB1_LOGS := build/flow/top_revb1/logs/asap7/rawenc/revb1
-REVB1_ORFS = $(ORFS) DESIGN_CONFIG=$(REVB1_CONFIG) SYNTH_NETLIST_FILES=$(abspath $(REVB1_NETLIST)) VERILOG_FILES='$(REVB1_TOP_RTL)'
-REVB1_SETTINGS = $(shell sed -n 's/^export \(ECO_[A-Z_]*\) = \(.*\)/\1="\2"/p' $(REVB1_CONFIG))
-REVB1_LEFS = TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef SC_LEF=$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	ADDITIONAL_LEFS='$(foreach sram,fakeram_256x128 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(sram).lef) $(REVB_LANE_VIEWS_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef'
-REVB_LANE_VIEWS_LEF := $(REVB_LANE_ABSTRACT)/rawenc_lane.lef
-REVB1_SCRIPTS := flow/scripts/slice_number_eco.tcl flow/scripts/eco_routing.py flow/scripts/eco_route.tcl flow/scripts/def_to_db.tcl \
-	eco/slice_number_cells.txt $(REVB1_CONFIG)
-
-$(REVB1_RESULTS)/6_1_fill.odb: $(REVB_TOP_RESULTS)/6_final.odb $(REVB_TOP_RESULTS)/6_final_ss.rpt $(REVB_TOP_RESULTS)/6_1_fill.sdc \
-	$(REVB1_NETLIST) $(REVB1_SCRIPTS) $(REVB_TOP_SDC) $(REVB_DIGESTS_OK)
-	mkdir -p $(@D) $(REVB1_LOGS)
-	cp $(REVB_TOP_RESULTS)/5_route.sdc $(REVB1_RESULTS)/5_route.sdc
-	cp $(REVB_TOP_RESULTS)/6_1_fill.sdc $(REVB1_RESULTS)/6_1_fill.sdc
-	env $(REVB1_SETTINGS) LIB_FILES='$(REVB_TOP_TIMING_LIBS)' ODB_IN=$(REVB_TOP_RESULTS)/6_final.odb SPEF=$(REVB_TOP_RESULTS)/6_final_ss.spef \
-	  LEVEL_SDC=$(REVB_TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) ECO_PLACEMENT_OUT=$(REVB1_RESULTS)/6_0_eco_placement.txt \
-	  $(PNR_RUN) flow/scripts/slice_number_eco.tcl > $(REVB1_LOGS)/6_0_eco_place.log 2>&1 || (tail -30 $(REVB1_LOGS)/6_0_eco_place.log; exit 1)
-	grep -h '^ECO' $(REVB1_LOGS)/6_0_eco_place.log
-	env $(REVB1_SETTINGS) ECO_REFINE= ECO_PLACEMENT_IN=$(REVB1_RESULTS)/6_0_eco_placement.txt LIB_FILES='$(REVB_TOP_TIMING_LIBS)' \
-	  ODB_IN=$(REVB_TOP_RESULTS)/6_final.odb SPEF=$(REVB_TOP_RESULTS)/6_final_ss.spef LEVEL_SDC=$(REVB_TOP_SDC) \
-	  ECO_NETS=$(REVB1_RESULTS)/6_0_eco_nets.txt DEF_OUT=$(REVB1_RESULTS)/6_0_eco_patched.def \
-	  $(PNR_RUN) flow/scripts/slice_number_eco.tcl > $(REVB1_LOGS)/6_0_eco.log 2>&1 || (tail -30 $(REVB1_LOGS)/6_0_eco.log; exit 1)
-	grep -h '^ECO' $(REVB1_LOGS)/6_0_eco.log
-	python3 flow/scripts/eco_routing.py scratch $(REVB1_RESULTS)/6_0_eco_patched.def $(REVB1_RESULTS)/6_0_eco_nets.txt \
-	  $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(REVB1_RESULTS)/6_0_eco_scratch.def
-	env $(REVB1_SETTINGS) $(REVB1_LEFS) SCRATCH_DEF=$(REVB1_RESULTS)/6_0_eco_scratch.def ECO_GUIDE=$(REVB1_RESULTS)/6_0_eco.guide \
-	  ECO_DRC=$(REVB1_LOGS)/6_0_eco_drc.rpt ROUTED_DEF=$(REVB1_RESULTS)/6_0_eco_routed.def \
-	  $(PNR_RUN) flow/scripts/eco_route.tcl > $(REVB1_LOGS)/6_0_eco_route.log 2>&1 || (tail -30 $(REVB1_LOGS)/6_0_eco_route.log; exit 1)
-	$(call route_clean,$(REVB1_LOGS)/6_0_eco_route.log)
-	grep -h 'DRT-9951\|DRT-9981\|^eco route' $(REVB1_LOGS)/6_0_eco_route.log
-	python3 flow/scripts/eco_routing.py splice $(REVB1_RESULTS)/6_0_eco_patched.def $(REVB1_RESULTS)/6_0_eco_routed.def \
-	  $(REVB1_RESULTS)/6_0_eco_nets.txt $(REVB1_RESULTS)/6_0_eco.def
-	$(REVB1_LEFS) DEF_IN=$(REVB1_RESULTS)/6_0_eco.def ODB_OUT=$@.tmp \
-	  $(PNR_RUN) flow/scripts/def_to_db.tcl > $(REVB1_LOGS)/6_0_eco_db.log 2>&1 || (tail -30 $(REVB1_LOGS)/6_0_eco_db.log; exit 1)
-	mv $@.tmp $@
-
-$(REVB1_RESULTS)/6_final.odb $(REVB1_RESULTS)/6_final.def $(REVB1_RESULTS)/6_final.v &: $(REVB1_RESULTS)/6_1_fill.odb flow/scripts/upper_layer_rc.tcl
-	$(REVB1_ORFS) do-6_final.sdc do-6_report
-
-$(REVB1_RESULTS)/6_final.gds: $(REVB1_RESULTS)/6_final.def $(REVB_LANE_RESULTS)/6_final.gds
-	$(REVB1_ORFS) do-gds
-
-$(REVB1_RESULTS)/6_final_ss.rpt: $(REVB1_RESULTS)/6_final.odb flow/scripts/report_timing.tcl
-	$(call stage_timing,$<,$(REVB_TOP_SDC),$(REVB_TOP_TIMING_LIBS),$(TOP_LOOPS),$@,extracted,max)
-
-$(REVB1_RESULTS)/6_final_ff.rpt: $(REVB1_RESULTS)/6_final.odb flow/scripts/report_timing.tcl
-	$(call stage_timing,$<,$(REVB_TOP_SDC),$(REVB_TOP_FAST_LIBS),$(TOP_LOOPS),$@,extracted,min)
-
-# revision B1, on revision B's tiles
-REVB1_FLAT_INPUTS := $(call flat_inputs,$(REVB1_RESULTS),$(REVB_LANE_RESULTS),$(REVB_TOP_SDC))
-build/flat/revb1/flat_ss.rpt: $(REVB1_FLAT_INPUTS)
-	$(call flat_timing,$(SLOW_LIBS) $(SRAM_LIBS),max,$@,$(REVB1_RESULTS),$(REVB_LANE_RESULTS),$(REVB_TOP_SDC))
-
-build/flat/revb1/flat_ff.rpt: $(REVB1_FLAT_INPUTS)
-	$(call flat_timing,$(FAST_LIBS) $(SRAM_LIBS),min,$@,$(REVB1_RESULTS),$(REVB_LANE_RESULTS),$(REVB_TOP_SDC))
-
-# revision B1's hand-off views, on revision B's tiles
-RELEASES += REVB1
-REVB1_VIEWS := build/views/revb1/rawenc
-REVB1_VIEW_WORK := build/views/revb1/work
-REVB1_MODEL_SDC := $(VIEW_MODEL_SDC)
-REVB1_TIMING_LIBS := $(REVB_TOP_TIMING_LIBS)
-REVB1_FAST_LIBS := $(REVB_TOP_FAST_LIBS)
-$(eval $(call top_view_rules,REVB1))
