@@ -321,6 +321,12 @@ module reset_xcheck_tb;
     repeat (3)
       ring_wait();
     ring_rst_n = 1'b1;
+`ifdef RING_STATUS_KEPT
+    // A ring reset keeps the status, so its value after power-on comes
+    // from the core's reset alone. It is read in the first ring cycle.
+    phase = "status after power-on";
+    read_status(status);
+`endif
 
     // constant bitrate, from the ring defaults
     @(negedge clk);
