@@ -53,12 +53,20 @@ REVB1_PATCH := eco/slice_number.patch
 REVB1_RTL_DIR := build/revb1/rtl
 REVB1_TOP_RTL := $(patsubst rtl/%,$(REVB1_RTL_DIR)/%,$(TOP_RTL))
 REVB1_DESIGN := build/revb1/design.json
-REVB1_NETLIST := build/synth/top_revb1/rawenc.v
 
-# Stamps of the checks that hold revision B to release 1.3's digests before
-# the change, and revision B1 after it (mk/digests.mk)
-REVB_DIGESTS_OK := build/digests/revb.ok
-REVB1_DIGESTS_OK := build/digests/revb1.ok
+# Revision B2: revision B1's RTL with the register ring's reset mended
+# (one more patch on a copy), its top laid out anew on revision B's lane.
+# The grade's second top (1G2B) takes the same patch on release 1.1's RTL
+# and is laid out anew at 833 ps on the grade's lane.
+RING_PATCH := eco/ring_reset.patch
+REVB2_RTL_DIR := build/revb2/rtl
+REVB2_TOP_RTL := $(patsubst rtl/%,$(REVB2_RTL_DIR)/%,$(TOP_RTL))
+REVB2_TOP_SDC := $(TOP_SDC)
+REVB2_TOP_NETLIST := build/synth/top_revb2/rawenc.v
+GRADEB_RTL_DIR := build/1g2b/rtl
+GRADEB_TOP_RTL := $(patsubst rtl/%,$(GRADEB_RTL_DIR)/%,$(TOP_RTL))
+GRADEB_TOP_SDC := $(GRADE_TOP_SDC)
+GRADEB_TOP_NETLIST := build/synth/top_1g2b/rawenc.v
 
 include tools/flow.mk
 include tools/mutants.mk
@@ -67,9 +75,9 @@ include tools/views_sta.mk
 
 .PHONY: synth-lane floorplan-lane place-lane legalize-lane abstract-lane
 .PHONY: synth-top floorplan-top place-top legalize-top
-.PHONY: cts-lane route-lane gds-lane lane cts-top route-top gds-top top top-revb1 views signoff pictures excerpts
+.PHONY: cts-lane route-lane gds-lane lane cts-top route-top gds-top top views signoff pictures excerpts
 .PHONY: check-floorplan-lane check-floorplan-top check-floorplan-bad ci-flow ci-top-flow ci
-.PHONY: views-check views-check-bad views-revb1 eco-rtl eco-check-bad
+.PHONY: views-check views-check-bad eco-rtl eco-check-bad
 
 synth-lane: $(LANE_NETLIST)
 floorplan-lane: $(LANE_RESULTS)/2_floorplan.odb
@@ -101,7 +109,13 @@ lane-revb: $(REVB_LANE_RESULTS)/6_final.gds $(REVB_LANE_RESULTS)/6_final_ss.rpt 
 top-revb: $(REVB_TOP_RESULTS)/6_final.gds $(REVB_TOP_RESULTS)/6_final_ss.rpt $(REVB_TOP_RESULTS)/6_final_ff.rpt \
 	build/flat/revb/flat_ss.rpt build/flat/revb/flat_ff.rpt
 
-top-revb1: $(REVB1_RESULTS)/6_final.gds $(REVB1_RESULTS)/6_final_ss.rpt $(REVB1_RESULTS)/6_final_ff.rpt $(REVB1_DIGESTS_OK)
+# Revision B2 and the grade's second top, each judged by flat timing at its
+# period each time it is laid out
+.PHONY: top-revb2 top-1g2b
+top-revb2: $(REVB2_TOP_RESULTS)/6_final.gds $(REVB2_TOP_RESULTS)/6_final_ss.rpt $(REVB2_TOP_RESULTS)/6_final_ff.rpt \
+	build/flat/revb2/flat_ss.rpt build/flat/revb2/flat_ff.rpt
+top-1g2b: $(GRADEB_TOP_RESULTS)/6_final.gds $(GRADEB_TOP_RESULTS)/6_final_ss.rpt $(GRADEB_TOP_RESULTS)/6_final_ff.rpt \
+	build/flat/1g2b/flat_ss.rpt build/flat/1g2b/flat_ff.rpt
 
 cts-top: $(TOP_RESULTS)/4_cts_timing.rpt
 route-top: $(TOP_RESULTS)/5_1_grt_timing.rpt $(TOP_RESULTS)/5_route.odb
@@ -120,7 +134,8 @@ TOP_VIEW_CHECK := build/check/views
 ECO_VIEW_CHECK := build/check/views/eco
 GRADE_TOP_VIEW_CHECK := build/check/views/1g2
 REVB_TOP_VIEW_CHECK := build/check/views/revb
-REVB1_VIEW_CHECK := build/check/views/revb1
+REVB2_TOP_VIEW_CHECK := build/check/views/revb2
+GRADEB_TOP_VIEW_CHECK := build/check/views/1g2b
 
 # The tiles, constraints and flow settings of each release. The grade has
 # its own lane, whose netlist and extraction go beside its views.
@@ -128,23 +143,27 @@ TOP_LANE_VIEWS_DIR := $(LANE_ABSTRACT)
 ECO_LANE_VIEWS_DIR := $(LANE_ABSTRACT)
 GRADE_TOP_LANE_VIEWS_DIR := $(GRADE_LANE_ABSTRACT)
 REVB_TOP_LANE_VIEWS_DIR := $(REVB_LANE_ABSTRACT)
-REVB1_LANE_VIEWS_DIR := $(REVB_LANE_ABSTRACT)
+REVB2_TOP_LANE_VIEWS_DIR := $(REVB_LANE_ABSTRACT)
+GRADEB_TOP_LANE_VIEWS_DIR := $(GRADE_LANE_ABSTRACT)
 TOP_SDC_STEM := constraints/rawenc
 ECO_SDC_STEM := constraints/rawenc
 GRADE_TOP_SDC_STEM := constraints/rawenc_1g2
 REVB_TOP_SDC_STEM := constraints/rawenc
-REVB1_SDC_STEM := constraints/rawenc
+REVB2_TOP_SDC_STEM := constraints/rawenc
+GRADEB_TOP_SDC_STEM := constraints/rawenc_1g2
 ECO_CONFIG := $(TOP_CONFIG)
 TOP_LANE_BUILD := LANE
 TOP_PERIOD_PS := 889
 ECO_PERIOD_PS := 889
 GRADE_TOP_PERIOD_PS := 833
 REVB_TOP_PERIOD_PS := 889
-REVB1_PERIOD_PS := 889
+REVB2_TOP_PERIOD_PS := 889
+GRADEB_TOP_PERIOD_PS := 833
 ECO_LANE_BUILD := LANE
 GRADE_TOP_LANE_BUILD := GRADE_LANE
 REVB_TOP_LANE_BUILD := REVB_LANE
-REVB1_LANE_BUILD := REVB_LANE
+REVB2_TOP_LANE_BUILD := REVB_LANE
+GRADEB_TOP_LANE_BUILD := GRADE_LANE
 
 lane_handoff = $($(1)_LANE_VIEWS_DIR)/rawenc_lane.v $($(1)_LANE_VIEWS_DIR)/rawenc_lane.spef
 lane_views = $($($(1)_LANE_BUILD)_VIEWS)
@@ -212,8 +231,13 @@ views-check: $(foreach release,$(RELEASES),$(call view_check_inputs,$(release)))
 views-revb: $(call view_check_inputs,REVB_TOP)
 	$(call views_check,REVB_TOP)
 
-views-revb1: $(call view_check_inputs,REVB1)
-	$(call views_check,REVB1)
+# revision B2's and the grade's second top's views alone
+.PHONY: views-revb2 views-1g2b
+views-revb2: $(call view_check_inputs,REVB2_TOP)
+	$(call views_check,REVB2_TOP)
+
+views-1g2b: $(call view_check_inputs,GRADEB_TOP)
+	$(call views_check,GRADEB_TOP)
 
 # A copy of release 1.0's LEF with in_valid moved to the north edge, which
 # the check must refuse for that pin.
@@ -325,14 +349,22 @@ views-diff: $(TOP_VIEWS)_ss.lib $(TOP_VIEWS)_ff.lib $(ECO_VIEWS)_ss.lib $(ECO_VI
 	python3 scripts/liberty_arcs.py $(TOP_VIEWS)_ss.lib $(ECO_VIEWS)_ss.lib
 	python3 scripts/liberty_arcs.py $(TOP_VIEWS)_ff.lib $(ECO_VIEWS)_ff.lib
 
-# Revision B1's port arcs against revision B's, and both views' clock
-# insertion, for the integration notes
-.PHONY: views-diff-revb1
-views-diff-revb1: $(REVB_TOP_VIEWS)_ss.lib $(REVB_TOP_VIEWS)_ff.lib $(REVB1_VIEWS)_ss.lib $(REVB1_VIEWS)_ff.lib \
+# Revision B2's port arcs against revision B's, and the grade's second
+# top's against the grade's, with each view's clock insertion, for the
+# integration notes
+.PHONY: views-diff-revb2 views-diff-1g2b
+views-diff-revb2: $(REVB_TOP_VIEWS)_ss.lib $(REVB_TOP_VIEWS)_ff.lib $(REVB2_TOP_VIEWS)_ss.lib $(REVB2_TOP_VIEWS)_ff.lib \
 	scripts/liberty_arcs.py scripts/clock_insertion.py
-	python3 scripts/liberty_arcs.py $(REVB_TOP_VIEWS)_ss.lib $(REVB1_VIEWS)_ss.lib
-	python3 scripts/liberty_arcs.py $(REVB_TOP_VIEWS)_ff.lib $(REVB1_VIEWS)_ff.lib
-	$(foreach view,$(REVB_TOP_VIEWS) $(REVB1_VIEWS),$(foreach corner,ss ff,echo '$(view)_$(corner).lib:'; \
+	python3 scripts/liberty_arcs.py $(REVB_TOP_VIEWS)_ss.lib $(REVB2_TOP_VIEWS)_ss.lib
+	python3 scripts/liberty_arcs.py $(REVB_TOP_VIEWS)_ff.lib $(REVB2_TOP_VIEWS)_ff.lib
+	$(foreach view,$(REVB_TOP_VIEWS) $(REVB2_TOP_VIEWS),$(foreach corner,ss ff,echo '$(view)_$(corner).lib:'; \
+	  python3 scripts/clock_insertion.py $(view)_$(corner).lib;))
+
+views-diff-1g2b: $(GRADE_TOP_VIEWS)_ss.lib $(GRADE_TOP_VIEWS)_ff.lib $(GRADEB_TOP_VIEWS)_ss.lib $(GRADEB_TOP_VIEWS)_ff.lib \
+	scripts/liberty_arcs.py scripts/clock_insertion.py
+	python3 scripts/liberty_arcs.py $(GRADE_TOP_VIEWS)_ss.lib $(GRADEB_TOP_VIEWS)_ss.lib
+	python3 scripts/liberty_arcs.py $(GRADE_TOP_VIEWS)_ff.lib $(GRADEB_TOP_VIEWS)_ff.lib
+	$(foreach view,$(GRADE_TOP_VIEWS) $(GRADEB_TOP_VIEWS),$(foreach corner,ss ff,echo '$(view)_$(corner).lib:'; \
 	  python3 scripts/clock_insertion.py $(view)_$(corner).lib;))
 
 # Revision B's port arcs against release 1.1's, and both views' clock
@@ -597,7 +629,7 @@ define picture
 	test $$(stat -c %s $(3)) -lt 204800 || (echo "$(3) is over 200 KB"; exit 1)
 endef
 
-pictures: runs/rawenc_lane.png runs/rawenc.png runs/rawenc_1g2.png runs/rawenc_revb.png runs/rawenc_revb1.png runs/rawenc_revb1_change.png
+pictures: runs/rawenc_lane.png runs/rawenc.png runs/rawenc_1g2.png runs/rawenc_revb.png runs/rawenc_revb2.png runs/rawenc_1g2b.png
 
 runs/rawenc_lane.png: $(LANE_RESULTS)/6_final.def scripts/picture.tcl
 	$(call picture,$<,$(CELL_LEFS),build/pictures/rawenc_lane.png,360)
@@ -611,20 +643,13 @@ runs/rawenc_1g2.png: $(GRADE_TOP_RESULTS)/6_final.def scripts/picture.tcl
 	$(call picture,$<,$(CELL_LEFS) $(SRAM_LEFS) $(GRADE_LANE_ABSTRACT)/rawenc_lane.lef,build/pictures/rawenc_1g2.png,480)
 	cp build/pictures/rawenc_1g2.png $@
 
-runs/rawenc_revb1.png: $(REVB1_RESULTS)/6_final.def scripts/picture.tcl
-	$(call picture,$<,$(CELL_LEFS) $(SRAM_LEFS) $(REVB_LANE_ABSTRACT)/rawenc_lane.lef,build/pictures/rawenc_revb1.png,480)
-	cp build/pictures/rawenc_revb1.png $@
+runs/rawenc_revb2.png: $(REVB2_TOP_RESULTS)/6_final.def scripts/picture.tcl
+	$(call picture,$<,$(CELL_LEFS) $(SRAM_LEFS) $(REVB_LANE_ABSTRACT)/rawenc_lane.lef,build/pictures/rawenc_revb2.png,480)
+	cp build/pictures/rawenc_revb2.png $@
 
-# revision B1's changed nets over the band's east half, wires on M2 to M4
-runs/rawenc_revb1_change.png: $(REVB1_RESULTS)/6_final.def $(REVB1_RESULTS)/6_0_eco_nets.txt scripts/eco_picture.tcl scripts/eco_picture_def.py
-	mkdir -p build/pictures
-	python3 scripts/eco_picture_def.py $< $(REVB1_RESULTS)/6_0_eco_nets.txt build/pictures/revb1_change.def
-	QT_QPA_PLATFORM=offscreen LEF_FILES='$(CELL_LEFS) $(SRAM_LEFS) $(REVB_LANE_ABSTRACT)/rawenc_lane.lef' DEF=build/pictures/revb1_change.def \
-	  AREA='255 88 440 138' WIDTH=800 IMAGE=build/pictures/rawenc_revb1_change.png \
-	  openroad -exit -no_splash -threads 2 scripts/eco_picture.tcl > build/pictures/rawenc_revb1_change.log 2>&1 \
-	  || (tail -5 build/pictures/rawenc_revb1_change.log; exit 1)
-	test $$(stat -c %s build/pictures/rawenc_revb1_change.png) -lt 204800 || (echo "the picture is over 200 KB"; exit 1)
-	cp build/pictures/rawenc_revb1_change.png $@
+runs/rawenc_1g2b.png: $(GRADEB_TOP_RESULTS)/6_final.def scripts/picture.tcl
+	$(call picture,$<,$(CELL_LEFS) $(SRAM_LEFS) $(GRADE_LANE_ABSTRACT)/rawenc_lane.lef,build/pictures/rawenc_1g2b.png,480)
+	cp build/pictures/rawenc_1g2b.png $@
 
 runs/rawenc_revb.png: $(REVB_TOP_RESULTS)/6_final.def scripts/picture.tcl
 	$(call picture,$<,$(CELL_LEFS) $(SRAM_LEFS) $(REVB_LANE_ABSTRACT)/rawenc_lane.lef,build/pictures/rawenc_revb.png,480)
@@ -640,6 +665,9 @@ excerpts:
 	python3 scripts/excerpts.py rawenc_1g2 $(GRADE_TOP_RESULTS) build/flow/top_1g2 build/signoff/rawenc_1g2 > build/excerpts/rawenc_1g2.txt
 	python3 scripts/excerpts.py rawenc_lane_revb $(REVB_LANE_RESULTS) build/flow/lane_revb build/signoff/rawenc_lane_revb > build/excerpts/rawenc_lane_revb.txt
 	python3 scripts/excerpts.py rawenc_revb $(REVB_TOP_RESULTS) build/flow/top_revb build/signoff/rawenc_revb > build/excerpts/rawenc_revb.txt
+	python3 scripts/excerpts.py rawenc_lane_revb2 $(REVB_LANE_RESULTS) build/flow/lane_revb build/signoff/rawenc_lane_revb2 > build/excerpts/rawenc_lane_revb2.txt
+	python3 scripts/excerpts.py rawenc_revb2 $(REVB2_TOP_RESULTS) build/flow/top_revb2 build/signoff/rawenc_revb2 > build/excerpts/rawenc_revb2.txt
+	python3 scripts/excerpts.py rawenc_1g2b $(GRADEB_TOP_RESULTS) build/flow/top_1g2b build/signoff/rawenc_1g2b > build/excerpts/rawenc_1g2b.txt
 
 # floorplan and scan targets of a placed level
 check_floorplan = LEVEL=$(1) DEF=$(2) CONFIG=$(or $(4),flow/$(1)/config.mk) LEF_FILES='$(3)' \
@@ -683,9 +711,12 @@ early-eco: $(ECO_NETLIST) $(ECO_DESIGN) $(LANE_VIEWS)
 
 # Revision B1's early run, on the patched RTL's synthesis and revision B's
 # lane views
-.PHONY: early-revb1
-early-revb1: $(REVB1_NETLIST) $(REVB1_DESIGN) $(REVB_LANE_VIEWS)
-	signoff run signoff/rawenc_revb1.toml --early $(REVB1_NETLIST) -j 6 --out build/signoff/rawenc_revb1.early
+.PHONY: early-revb2 early-1g2b
+early-revb2: $(REVB2_TOP_NETLIST) $(REVB2_DESIGN) $(REVB_LANE_VIEWS)
+	signoff run signoff/rawenc_revb2.toml --early $(REVB2_TOP_NETLIST) -j 6 --out build/signoff/rawenc_revb2.early
+
+early-1g2b: $(GRADEB_TOP_NETLIST) $(GRADEB_DESIGN) $(GRADE_LANE_VIEWS)
+	signoff run signoff/rawenc_1g2b.toml --early $(GRADEB_TOP_NETLIST) -j 6 --out build/signoff/rawenc_1g2b.early
 
 # The 1.2 GHz grade: its lane placed at 833 ps with its checks and early
 # run, and its top placed on its lane's views with its early run.
@@ -749,7 +780,8 @@ CI_JOBS := 6
 CI_STEPS := ci-groups-top ci-groups-eco ci-flow ci-top-flow early-eco ci-groups-lane model-selftest round-trip reset-xcheck \
 	eco-check-bad eco-check-test-mode check-floorplan-bad ci-groups-1g2 ci-flow-1g2 ci-top-flow-1g2 edge-grid edge-grid-bad \
 	ci-groups-revb ci-flow-revb ci-top-flow-revb check-floorplan-spare-bad \
-	revb1-groups early-revb1 revb1-bench-bad reset-xcheck-revb1 reset-xcheck-revb1-bad release-runs-test release-runs-bad
+	revb1-bench-bad reset-xcheck-revb1-bad release-runs-test release-runs-bad \
+	revb2-groups early-revb2 ci-groups-ring early-1g2b ring-bench-bad reset-xcheck-revb2 reset-xcheck-1g2b reset-xcheck-ring-bad
 
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target --keep-going $(CI_STEPS)
@@ -895,55 +927,6 @@ endef
 SRAM_LEAD_PS := 58
 sram_clocks = mkdir -p $(dir $(5)); LIB_FILES='$(4)' ODB=$(1)/6_final.odb SPEF=$(1)/6_final.spef SDC=$(2) CORNER=FF MIN_LEAD=$(3) \
 	$(PNR_RUN) flow/scripts/sram_clocks.tcl > $(5) 2>&1
-# Revision B1's own checks: flat timing, Vt share, scan shift through
-# every chain (the counter's flops with them), the four-state reset check
-# with the counter known after the reset, the SRAM clock lead, the
-# floorplan with its spare grid, and the classes of added cells (none)
-.PHONY: checks-revb1 flat-timing-revb1 vt-share-revb1 scan-shift-revb1 reset-xcheck-revb1
-.PHONY: sram-clocks-revb1 check-floorplan-top-revb1 added-cells-revb1
-checks-revb1: flat-timing-revb1 vt-share-revb1 scan-shift-revb1 reset-xcheck-revb1 sram-clocks-revb1 \
-	check-floorplan-top-revb1 added-cells-revb1
-
-flat-timing-revb1: build/flat/revb1/flat_ss.rpt build/flat/revb1/flat_ff.rpt
-
-vt-share-revb1: $(REVB1_RESULTS)/6_final.v
-	tclsh scripts/vt_share.tcl $(REVB1_RESULTS)/6_final.v
-
-scan-shift-revb1: $(REVB1_RESULTS)/6_final.v $(REVB_LANE_RESULTS)/6_final.v
-	OUT=build/scan/revb1 SRAM_MODELS='eco/models/fakeram*.v' SIM_DEFINES=-DSRAM_CLOCK_CHECK $(scan_shift) top $^
-
-reset-xcheck-revb1: $(REVB1_RTL_DIR)/.patched
-	RTL='$(REVB1_RTL_DIR)/*.v' MODELS='tb/models/ICGx1_ASAP7_75t_L.v eco/models/*.v' DEFINES='SRAM_CLOCK_CHECK SLICE_NUMBER' \
-	  OUT=build/probe/reset_xcheck_revb1 SIM4='$(SIM4)' scripts/reset_xcheck.sh
-
-# Setup at SS and hold at FF through each net that revision B1's change
-# touched, before and after, on sign-off's netlists and extraction, with
-# the wire that each adds and each spare's distance to its pins
-ECO_PATHS := build/check/revb1_paths
-ECO_PATHS_BEFORE ?= build/signoff/rawenc_revb
-ECO_PATHS_AFTER ?= build/signoff/rawenc_revb1
-
-# $(call eco_paths_session,RUN,CORNER,CHECK,LIBS,OUT)
-define eco_paths_session
-	NETLIST=$(1)/layout/final.v SPEF=$(1)/parasitics/$(2).spef DESIGN=rawenc SDC=$(REVB_TOP_SDC) LIB_FILES='$(4)' CHECK=$(3) \
-	NETS=$(REVB1_RESULTS)/6_0_eco_nets.txt OUT=$(5) \
-	  $(STA) -exit -threads 4 scripts/eco_paths.tcl > $(5:.tsv=.log) 2>&1 || (tail -5 $(5:.tsv=.log); exit 1)
-	grep -h '^eco_paths' $(5:.tsv=.log)
-endef
-
-.PHONY: eco-paths-revb1
-eco-paths-revb1: scripts/eco_paths.tcl scripts/eco_paths.py
-	mkdir -p $(ECO_PATHS)
-	$(call eco_paths_session,$(ECO_PATHS_BEFORE),SS,max,$(REVB_TOP_TIMING_LIBS),$(ECO_PATHS)/before_ss.tsv)
-	$(call eco_paths_session,$(ECO_PATHS_AFTER),SS,max,$(REVB_TOP_TIMING_LIBS),$(ECO_PATHS)/after_ss.tsv)
-	$(call eco_paths_session,$(ECO_PATHS_BEFORE),FF,min,$(REVB_TOP_FAST_LIBS),$(ECO_PATHS)/before_ff.tsv)
-	$(call eco_paths_session,$(ECO_PATHS_AFTER),FF,min,$(REVB_TOP_FAST_LIBS),$(ECO_PATHS)/after_ff.tsv)
-	python3 scripts/eco_paths.py --nets $(REVB1_RESULTS)/6_0_eco_nets.txt --eco-log $(REVB1_LOGS)/6_0_eco.log \
-	  --before-def $(REVB_TOP_RESULTS)/6_final.def --after-def $(REVB1_RESULTS)/6_final.def \
-	  --before-ss $(ECO_PATHS)/before_ss.tsv --after-ss $(ECO_PATHS)/after_ss.tsv \
-	  --before-ff $(ECO_PATHS)/before_ff.tsv --after-ff $(ECO_PATHS)/after_ff.tsv > $(ECO_PATHS)/table.rst
-	grep -h '^eco_paths' $(ECO_PATHS)/table.rst
-
 # A copy of the patched RTL whose counter keeps its value through the core
 # reset, on which the four-state check must fail
 .PHONY: reset-xcheck-revb1-bad
@@ -955,20 +938,6 @@ reset-xcheck-revb1-bad: $(REVB1_RTL_DIR)/.patched
 	! RTL='build/probe/revb1_no_clear/*.v' MODELS='tb/models/ICGx1_ASAP7_75t_L.v eco/models/*.v' DEFINES='SRAM_CLOCK_CHECK SLICE_NUMBER' \
 	  OUT=build/probe/reset_xcheck_revb1_bad SIM4='$(SIM4)' scripts/reset_xcheck.sh
 	grep -m1 'slice number' build/probe/reset_xcheck_revb1_bad/run.log
-
-sram-clocks-revb1: $(REVB1_RESULTS)/6_final.odb flow/scripts/sram_clocks.tcl
-	$(call sram_clocks,$(REVB1_RESULTS),$(REVB_TOP_SDC),$(SRAM_LEAD_PS),$(REVB_TOP_FAST_LIBS),build/check/revb1/sram_clocks_ff.log) \
-	  || (tail -15 build/check/revb1/sram_clocks_ff.log; exit 1)
-	grep -E '^SRAM|^sram_clocks' build/check/revb1/sram_clocks_ff.log
-
-check-floorplan-top-revb1: $(REVB1_RESULTS)/6_final.def $(REVB1_RESULTS)/6_0_eco_placement.txt
-	SPARES_USED=$(REVB1_RESULTS)/6_0_eco_placement.txt \
-	  $(call check_floorplan,top,$(REVB1_RESULTS)/6_final.def,$(CELL_LEFS) $(SRAM_LEFS) $(REVB_LANE_ABSTRACT)/rawenc_lane.lef,$(REVB_TOP_CONFIG))
-
-# Revision B1's cells are revision B's, so they are classed against
-# revision B's synthesis, and every class must come out as revision B's.
-added-cells-revb1: $(REVB1_RESULTS)/6_final.odb
-	$(call added_cells,$(ADDED_CELLS)/top_revb1,$(REVB_TOP_NETLIST),$(REVB1_RESULTS)/6_final.odb,$(REVB1_RESULTS)/6_final.spef,$(REVB_TOP_SDC),$(REVB_TOP_FAST_LIBS),$(REVB_TOP_TIMING_LIBS))
 
 .PHONY: sram-clocks-revb sram-clocks-bad
 sram-clocks-revb: $(REVB_TOP_RESULTS)/6_final.odb flow/scripts/sram_clocks.tcl
@@ -1028,9 +997,9 @@ check-floorplan-spare-bad: $(REVB_LANE_DEF) scripts/drop_spare_group.py
 	grep '^FAIL: spare groups: 24 of 25, spare_g12 missing$$' $(SPARE_BAD)/check.log
 
 # the integration table of spare cells, from both routed levels
-spare-table: $(REVB_LANE_RESULTS)/6_final.def $(REVB_TOP_RESULTS)/6_final.def $(REVB1_RESULTS)/6_final.def scripts/spare_table.py
-	python3 scripts/spare_table.py --lane $(REVB_LANE_RESULTS)/6_final.def --top $(REVB_TOP_RESULTS)/6_final.def \
-	  --changed $(REVB1_RESULTS)/6_final.def --out doc/spare_cells.rst
+spare-table: $(REVB_LANE_RESULTS)/6_final.def $(REVB2_TOP_RESULTS)/6_final.def scripts/spare_table.py
+	python3 scripts/spare_table.py --lane $(REVB_LANE_RESULTS)/6_final.def --top $(REVB2_TOP_RESULTS)/6_final.def \
+	  --source "revision B's lane and revision B2's top" --out doc/spare_cells.rst
 
 # tile hold offset
 # Hold slack at FF of every tile endpoint, timed flat with revision B's

@@ -1,4 +1,4 @@
-# Release 1.3's layout digests, and the checks that hold revision B and B1 to them
+# Release 1.3's layout digests, and the check that holds revision B to them
 
 DIGESTS := eco/release_1.3.digests
 DIGESTS_SOURCE := release 1.3's build (commit ba5fe60)
@@ -9,34 +9,23 @@ DIGESTS_CHECK = python3 $(DIGESTS_SCRIPT) check --digests $(DIGESTS) $(DIGESTS_L
 
 DIGESTS_REVB_TOP_DEF := $(REVB_TOP_RESULTS)/6_final.def
 DIGESTS_REVB_LANE_DEF := $(REVB_LANE_RESULTS)/6_final.def
-REVB1_TOP_RESULTS ?= build/flow/top_revb1/results/asap7/rawenc/revb1
-DIGESTS_REVB1_TOP_DEF := $(REVB1_TOP_RESULTS)/6_final.def
 
 digests_revb = $(DIGESTS_CHECK) --profile base --top $(DIGESTS_REVB_TOP_DEF) --lane $(DIGESTS_REVB_LANE_DEF)
-digests_revb1 = $(DIGESTS_CHECK) --profile metal --top $(DIGESTS_REVB1_TOP_DEF) --lane $(DIGESTS_REVB_LANE_DEF) --against $(DIGESTS_REVB_TOP_DEF)
 
-.PHONY: digests-revb digests-revb1 digests-bad digests-release
+.PHONY: digests-revb digests-bad digests-release
 
-# These two check the layouts that stand in build/ and never remake them
+# This checks the layouts that stand in build/ and never remakes them.
 digests-revb: $(DIGESTS) $(DIGESTS_SCRIPT)
 	$(digests_revb)
 
-digests-revb1: $(DIGESTS) $(DIGESTS_SCRIPT)
-	$(digests_revb1)
-
-# The stamps depend on the layouts, for the flow to use. The revision B1
-# change takes the first as a prerequisite, so that it starts only from a
-# base that matched, and revision B1's views take the second.
+# The stamp depends on the layouts. Revision B1's change, a change of metal
+# on revision B's routed top, took it as a prerequisite so that it started
+# only from a base that matched.
 REVB_DIGESTS_OK := $(DIGESTS_WORK)/revb.ok
-REVB1_DIGESTS_OK := $(DIGESTS_WORK)/revb1.ok
 
 $(REVB_DIGESTS_OK): $(DIGESTS_REVB_TOP_DEF) $(DIGESTS_REVB_LANE_DEF) $(DIGESTS) $(DIGESTS_SCRIPT)
 	mkdir -p $(@D)
 	set -o pipefail; $(digests_revb) | tee $(@:.ok=.log)
-	touch $@
-
-$(REVB1_DIGESTS_OK): $(DIGESTS_REVB1_TOP_DEF) $(REVB_DIGESTS_OK)
-	set -o pipefail; $(digests_revb1) | tee $(@:.ok=.log)
 	touch $@
 
 # Bad copies of revision B's top. The base profile must fail on a cell moved

@@ -39,8 +39,8 @@ release-runs-test: scripts/release_runs.py $(RELEASE_TABLE)
 	  $(call release_flags,--release) \
 	  --record $(RELEASE_TEST)/schedule.tsv --logs $(RELEASE_TEST)/logs > $(RELEASE_TEST)/run.log
 	tail -25 $(RELEASE_TEST)/run.log
-	grep -q '^stands in for: signoff run signoff/rawenc_revb1.toml --release -j 7 --out build/signoff/rawenc_revb1$$' \
-	  $(RELEASE_TEST)/logs/rawenc_revb1.log
+	grep -q '^stands in for: signoff run signoff/rawenc_revb2.toml --release -j 7 --out build/signoff/rawenc_revb2$$' \
+	  $(RELEASE_TEST)/logs/rawenc_revb2.log
 	grep -q '^release_runs: FAIL: 3 of [0-9]* runs failed or were not run: build_top_revb, checks_revb, rawenc_lane_1g2$$' $(RELEASE_TEST)/run.log
 	$(release_runs) verify $(RELEASE_TABLE) --cores $(RELEASE_CORES) --memory-gb $(RELEASE_MEMORY_GB) \
 	  --record $(RELEASE_TEST)/schedule.tsv $(RELEASE_FAILS)
@@ -48,7 +48,7 @@ release-runs-test: scripts/release_runs.py $(RELEASE_TABLE)
 	! $(release_runs) verify $(RELEASE_TABLE) --cores 10 --memory-gb $(RELEASE_MEMORY_GB) \
 	  --record $(RELEASE_TEST)/schedule.tsv $(RELEASE_FAILS) > $(RELEASE_TEST)/small_budget.log
 	grep -m1 'over the budget of 10' $(RELEASE_TEST)/small_budget.log
-	sed -E 's/^(rawenc(_revb1?|_1g2|_eco)? .*),rawenc_lane(_1g2|_revb)?$$/\1/' $(RELEASE_TABLE) > $(RELEASE_TEST)/no_lane_waits.tsv
+	sed -E 's/^(rawenc(_revb2?|_1g2b?|_eco)? .*),rawenc_lane(_1g2|_revb2?)?$$/\1/' $(RELEASE_TABLE) > $(RELEASE_TEST)/no_lane_waits.tsv
 	! cmp -s $(RELEASE_TABLE) $(RELEASE_TEST)/no_lane_waits.tsv
 	$(release_runs) run $(RELEASE_TEST)/no_lane_waits.tsv --cores 40 --memory-gb 200 --stand-in 0.05 \
 	  --record $(RELEASE_TEST)/no_lane_waits_schedule.tsv --logs $(RELEASE_TEST)/no_lane_waits_logs > /dev/null
