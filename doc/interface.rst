@@ -82,8 +82,8 @@ Word   Bits         Field
 0      63:53        zero
 1      23:0         fullness after the slice
 1      35:24        scale value of the slice
-1      39:36        slice number in revision B1, zero in releases
-                    1.0 to 1.3
+1      39:36        slice number in revisions B1 and B2, zero in
+                    releases 1.0 to 1.3 and the grade
 1      63:40        zero
 =====  ===========  ================================================
 
@@ -93,9 +93,9 @@ dropped by framing or by a core reset gives exactly one output slice.
 Slice number
 ~~~~~~~~~~~~
 
-Revision B1 (release 1.4) numbers the output slices in bits 39:36 of header
-word 1. The first slice after a core reset carries 0, the slices after it
-carry 1 to 15, and after 15 the number goes on from 1. It returns to 0 only
+Revisions B1 (release 1.4) and B2 number the output slices in bits 39:36 of
+header word 1. The first slice after a core reset carries 0, the slices
+after it carry 1 to 15, and after 15 the number goes on from 1. It returns to 0 only
 through a core reset. Slice ``n`` after a reset, counted from 0, carries 0
 for ``n = 0`` and ``(n - 1) mod 15 + 1`` otherwise.
 
@@ -137,14 +137,19 @@ Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
 With ``out_ready`` held at 1 and slices of at most 300 words, the encoder
-takes a slice every 300 cycles or faster, and the header's first word is
-taken within 450 cycles of the slice's last input beat.
+takes a slice every 300 cycles or faster. The header's first word is taken
+within 450 cycles of the slice's last input beat as long as, since the
+encoder was last idle, ``out_ready`` has been 1 and no slice has had more
+than 300 words, or more words than the cycles from its last input beat to
+the next slice's. At one slice every 300 cycles, every slice of at most 300
+words meets this.
 
 Register ring
 -------------
 
 The ring is a chain of 486 bits on ``ring_clk``. Bits 0 to 31 are status,
-which is only read, and bits 32 to 485 are configuration.
+which is only read, and bits 32 to 485 are configuration. The Default
+column gives what a ring reset leaves in the chain.
 
 Strobes
 ~~~~~~~
@@ -167,11 +172,11 @@ Chain map
 =========  =====  ===============================  =============
 Bits       Width  Field                            Default
 =========  =====  ===============================  =============
-23:0       24     fullness ``F``                   status
-28:24      5      scale index last decided         status
-29         1      framing error                    status
-30         1      update pending                   status
-31         1      update refused                   status
+23:0       24     fullness ``F``                   0
+28:24      5      scale index last decided         0
+29         1      framing error                    0
+30         1      update pending                   0
+31         1      update refused                   0
 32         1      mode, 0 constant bitrate,        0
                   1 constant quality
 37:33      5      index, initial or held           12
@@ -189,8 +194,11 @@ The fullness, the index and the framing error come from a status copy that
 the core updates after each decision and after a framing error, and passes to
 the ring under a handshake of its own. A capture therefore never sees a
 fullness in the middle of a change, and the fullness and index that it shows
-belong to the same decision. After a decision the status reaches the ring
-within 12 ring cycles. The pending bit is 1 from an accepted update, or a
+belong to the same decision. After a decision or a framing error, the status
+reaches the ring within 12 ring cycles. Until 12 ring cycles after the first
+decision that follows a core reset, the status may still show what it showed
+before the reset, or F 0, index 0 and no framing error. A ring reset leaves
+the status as it is. The pending bit is 1 from an accepted update, or a
 reload request, until the core has taken the configuration and the
 handshake has returned to idle. The refused bit stays set until a ring
 reset.
@@ -228,13 +236,16 @@ Reset                               Effect
                                     ring for its configuration and codes
                                     nothing until it arrives. The first slice
                                     then uses the configured index. In
-                                    revision B1 the slice number returns to 0.
+                                    revisions B1 and B2 the slice number
+                                    returns to 0.
 ``ring_rst_n`` alone                The chain and the ring registers return to
                                     their defaults, a request not yet
                                     acknowledged is withdrawn, and the refused
-                                    bit clears. The core keeps its working
-                                    configuration, and traffic goes on. The
-                                    slice number goes on as well.
+                                    bit clears. The status keeps its value.
+                                    The core keeps its working configuration,
+                                    and traffic goes on. The slice number goes
+                                    on as well. Strobes are ignored while
+                                    ``ring_rst_n`` is 0.
 ==================================  ============================================
 
 ``in_ready`` may be 1 in the first cycle after the internal core reset ends,
@@ -261,7 +272,9 @@ status arrives at the ring                  stood before the edge.
 ``ring_capture`` and ``ring_shift``         Capture wins.
 together
 ``ring_update`` and ``ring_capture``        The update takes the old chain,
-together                                    and the capture loads the chain.
+together                                    and the capture loads the ring
+                                            registers as they stood before the
+                                            edge.
 Reload after a core reset and an update     One request serves both: if the
                                             update was accepted first, the
                                             reload takes its values; if the

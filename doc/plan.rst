@@ -201,8 +201,9 @@ Exp-Golomb         ``111``, ``z`` zeros, ``e + 2^k`` in             ``4 + k + 2z
 Escape             ``11100000``, ``m`` in 13 bits                   21
 =================  ===============================================  ==============
 
-For ``t >= 3`` the code uses ``e = m - 3 * 2^k`` and ``z`` such that
-``e + 2^k`` has ``k + z + 1`` significant bits. It is the exp-Golomb code of
+Binary fields are sent most significant bit first. For ``t >= 3`` the code
+uses ``e = m - 3 * 2^k`` and ``z`` such that ``e + 2^k`` has ``k + z + 1``
+significant bits. It is the exp-Golomb code of
 order ``k`` when ``z <= 4``, and the escape otherwise. No code is longer than
 21 bits, so a block takes at most 1,344 bits and a lane's slice at most 63
 words.
@@ -340,7 +341,8 @@ through these steps:
 #. The net count ``N = S - D`` (25-bit signed) is registered, and
    ``F = min(max(F + N, 0), 2^24 - 1)``.
 #. The budget is ``B = D - (D >> 3)`` when ``F > TH``, ``B = D + (D >> 3)``
-   when ``F < TL``, and ``B = D`` otherwise (``F`` as just updated).
+   when ``F < TL``, and ``B = D`` otherwise (``F`` as just updated). If both
+   hold, the first applies.
 #. In constant-quality mode the next index is the configured one. In
    constant-bitrate mode it is the configured one when the previous decision
    was in constant-quality mode. Otherwise the current index ``i`` with size
@@ -389,7 +391,9 @@ Header latency
 ~~~~~~~~~~~~~~
 
 The header leaves within 450 cycles of the slice's last input beat whenever
-slices fit the output rate.
+slices fit the output rate: since the encoder was last idle, ``out_ready``
+has been 1 and no slice has had more than 300 words, or more words than the
+cycles from its last input beat to the next slice's.
 
 ==============================================  ======  =======
 Step from the last input beat                   Cycles  Ends at
@@ -438,14 +442,19 @@ output slice, so the write DMA's stream must be reset with ``rst_n``. Beats
 taken in the synchronizer's two cycles are dropped with the slice. ``F`` goes
 to zero, and the core raises a reload request that holds until a
 configuration has arrived. The first slice after the reset is coded only
-after the reload, at the configured index. In revision B1 the reset also
-returns the slice number to 0.
+after the reload, at the configured index. In revisions B1 and B2 the
+reset also returns the slice number to 0. In revision B2 and the grade's
+second top it clears the ring's copy of the status, which it reaches
+through a two-flop synchronizer on ``ring_clk``.
 
 ``ring_rst_n`` is synchronous to ``ring_clk`` and timed like the other ring
 ports, so a strobe in the first cycle after it is taken. A ring reset alone
 returns the chain and the ring registers to their defaults and can only
-withdraw a pending request. The core keeps its working configuration and,
-in revision B1, its slice number, and traffic is not disturbed.
+withdraw a pending request. When the handshake is busy, the registers hold
+what the core may still be copying until it is idle, and a capture shows
+the defaults meanwhile. The status keeps its value. The core keeps its
+working configuration and, in revisions B1 and B2, its slice number, and
+traffic is not disturbed.
 
 The modes are ``func`` and ``shift``. In shift, ``test_mode`` and
 ``scan_en`` are 1 and both clocks run at 100 MHz. Every flop is a scan flop.
