@@ -22,10 +22,10 @@ set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 
 # Every tile signal is registered at both ends, so each side of the
-# boundary gets half the period, 444 ps. The tile's side gives up what the
-# top's timing through the tile's model read kinder than flat timing of the
-# same boundary paths on release 1.1 (run triage-1g2): up to 11.1 ps on the
-# tile inputs and 4.6 ps on its outputs.
+# boundary gets half the period, 444 ps. These budgets were meant to take the
+# model-to-flat gap of run triage-1g2 off the tile's side but ease its paths
+# by 12 ps in and 5 ps out instead. Revision B keeps them so that it rebuilds
+# as released, and revision B2's constraints give the tile its budget.
 set input_budget 432
 set output_budget 439
 source /opt/signoff/sdc.tcl

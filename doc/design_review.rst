@@ -461,11 +461,17 @@ revb-1 and revb-2.
      - The 38 ps between the top's slack through the lane's model and
        flat timing compared worst slacks of different path sets.
      - minor
-     - The tile budget is tightened by the gap measured on the same
-       boundary paths in both timings on release 1.1 at 889 ps.
-     - triage-1g2, revb-diagnosis
-     - passes: the tile gives up 11.1 ps on its inputs and 4.6 ps on its
-       outputs (432 and 439 ps); flat setup at 889 ps +14.9 ps (revb-3)
+     - The tile's side of the boundary gives up the gap measured on the
+       same boundary paths in both timings on release 1.1 at 889 ps, 11.1
+       ps on its inputs and 4.6 ps on its outputs, so that the delays
+       outside the tile are 456 and 449 ps.
+     - triage-1g2, revb-diagnosis, revb2-1
+     - passes in revision B2: revision B's tile signs off against 456 and
+       449 ps, its port paths at +92.7 and +265.4 ps in the open timer
+       on sign-off's netlist and extraction; flat setup at 889 ps +14.9 ps
+       (revb2-1). Revision B's own constraints
+       gave 432 and 439 ps, which eased the tile's port paths by 24 and
+       10 ps instead, so revision B's sign-off did not apply the margin.
 
 Revision B1 review
 ------------------
@@ -507,10 +513,13 @@ ran in revb1-bench and revb1-1.
        the change and revision B1's cells and upper layers after it, and
        stops on a mismatch.
      - ``make digests-revb`` and ``digests-revb1`` in the build of
-       ``top-revb1``; ``make digests-bad`` with one cell moved by a site,
-       an M5 wire and a via between M4 and M5 moved
+       ``top-revb1`` at commit 23c89be (release 1.4); ``make digests-bad``
+       with one cell moved by a site, an M5 wire and a via between M4 and
+       M5 moved
      - passes: revision B matches on all 58 items, revision B1 changes the
-       top's M1 to M4 and V1 to V3 only, and each bad copy fails (revb1-1)
+       top's M1 to M4 and V1 to V3 only, and each bad copy fails (revb1-1,
+       release-1.4). Revision B2 is laid out anew, so later builds no
+       longer make revision B1.
    * - J3
      - Advancing at a slice's last read gave header word 1 the right
        number only while that read came after the word passed the back
@@ -530,6 +539,6 @@ ran in revb1-bench and revb1-1.
      - No fallback. The change routes on M2 to M4, with M1 for pin access,
        and a net that cannot route so stops the build.
      - the ``frozen`` check of ``rawenc_revb1`` with layers V4 to M9, and
-       ``make digests-revb1``
+       ``make digests-revb1``, at commit 23c89be
      - passes: 16 frozen items, no cell added, removed, resized or moved,
        61 nets rerouted (revb1-1)

@@ -14,8 +14,10 @@ and how it is built in the RAW encoder specification. The figures here come
 from the top's layout of run top-route-4 and the lane's of run lane-route-3
 (the layout of lane-route-2, unchanged), as ``make views`` writes them.
 The sections below give what each later release changes. At 1.125 GHz
-the SoC should take release 1.4, which is revision B1 (run release-1.4),
-and for the 1.2 GHz grade release 1.2.
+the SoC should take revision B2, and at 1.2 GHz the grade's second top
+(runs revb2-1 and 1g2b-1). Both mend the register ring's reset, and
+neither has been through a release run from a clean clone yet, so neither
+has a release number. The last releases are 1.4 (revision B1) and 1.2.
 
 Views
 -----
@@ -242,9 +244,11 @@ Reset                  Kind                               Effect of this reset a
                                                           configuration from the ring before it codes again.
 ``ring_rst_n``         active low, synchronous to         The chain and the ring registers return to their
                        ``ring_clk``, timed like the       defaults, a request not yet acknowledged is
-                       other ring inputs                  withdrawn and the refused bit clears. The core
-                                                          keeps its working configuration, and traffic goes
-                                                          on.
+                       other ring inputs                  withdrawn and the refused bit clears. The status
+                                                          keeps its value, the core keeps its working
+                                                          configuration, and traffic goes on. Releases 1.0
+                                                          to 1.4 clear the status until the core's next
+                                                          copy.
 =====================  =================================  =====================================================
 
 In scan test (``test_mode`` at 1) the core reset comes straight from
@@ -669,13 +673,13 @@ kinder figures off the margins at those ports, up to 14.3 ps of setup at
 Revision B1
 -----------
 
-Release 1.4 is revision B1 (run release-1.4), and the SoC should take it
-in place of release 1.3. Revision B1 adds the slice number to bits 39:36
+Release 1.4 is revision B1 (run release-1.4). It took the place of release
+1.3, and revision B2 (below) takes its place. Revision B1 adds the slice number to bits 39:36
 of header word 1, as the interface description gives it, and changes nothing else of the output,
 the ring or the ports. It is revision B's layout with seven masks changed,
 M1, V1, M2, V2, M3, V3 and M4: every cell, pin and supply and every layer
-from V4 up are release 1.3's (run revb1-1). ``make views-revb1`` writes its
-views into ``build/views/revb1/``. Against revision B's views the clock
+from V4 up are release 1.3's (run revb1-1). At commit 23c89be ``make
+views-revb1`` writes its views into ``build/views/revb1/``. Against revision B's views the clock
 insertion of both clocks is the same, and every port arc is within 1.5 ps
 but two: the clock to output of ``out_data[58]`` is 14.8 ps later at SS
 and 7.3 ps later at FF, and that of ``out_data[48]`` 13.4 and 6.4 ps
@@ -683,6 +687,73 @@ later, because the change's wires run beside their paths in the merger.
 Both keep the output budget at sign-off. The views' minimum period is
 851.3 ps. The spares that remain are listed in the Revision B1 section of
 the spare cell table (``doc/spare_cells.rst``).
+
+Revision B2 and the grade's second top
+--------------------------------------
+
+Both mend two faults of the register ring's reset that releases 1.0 to
+1.4 have (runs revb2-1 and 1g2b-1). In those releases a ring reset alone
+clears the ring's copy of the status until the core's next copy, so that
+a capture in the first ring cycles after it can read F 0, index 0 and no
+framing error, and a capture in the ring cycles after a ring reset that
+meets a busy configuration handshake reads the registers from before the
+reset in place of the defaults. The core's configuration and the coded
+output are right in both. In the mended top only the core reset clears
+the status, and a capture shows the defaults from the first ring cycle
+after a ring reset, as the RAW encoder interface describes.
+
+Revision B2 is revision B1's RTL with the mend, laid out anew with
+revision B's flow on revision B's tiles, and the grade's second top is
+release 1.2's RTL with the mend, laid out anew with the grade's flow on
+the grade's tiles. Pins, outline, supplies, port budgets and the tiles
+are those of the layouts they replace, and the slice number of revision
+B1 is in revision B2. Revision B2's tile is signed off against 456 ps in
+and 449 ps out, where revision B's constraints gave 432 and 439 ps. ``make
+views-revb2`` and ``make views-1g2b`` write the views into
+``build/views/revb2/`` and ``build/views/1g2b/``, with the tiles' views of
+revision B and of the grade.
+
+======================================  ====================  ====================
+Figure                                  Revision B2           Grade's second top
+======================================  ====================  ====================
+Period                                  889 ps                833 ps
+Setup, func, SS, at sign-off            +81.4 ps              +31.2 ps
+Hold, func, FF, at sign-off             +2.4 ps               +9.7 ps
+Hold buffers at the top                 320                   2,934
+Power, workload, TT, ``power_mw``       126.32 mW             136.59 mW
+Static IR drop of the top, VDD / VSS    0.70% / 0.71%         0.71% / 0.73%
+``clk`` insertion, Liberty, SS          217.3 to 394.8 ps     260.8 to 481.9 ps
+``clk`` insertion, Liberty, FF          136.3 to 238.5 ps     155.5 to 288.6 ps
+``ring_clk`` insertion, SS / FF         219.6 to 232.6 /      212.5 to 231.5 /
+                                        132.1 to 142.3 ps     131.5 to 148.7 ps
+Views read back, setup / hold           +82.7 / +3.1 ps       +30.2 / +11.1 ps
+======================================  ====================  ====================
+
+Because both tops were laid out again, every port arc moved. At the
+smallest slew and load, against revision B's and release 1.2's views
+(``make views-diff-revb2`` and ``views-diff-1g2b``), the arcs that bound
+the SoC's budgets moved as follows, a later clock to output or a larger
+setup constraint being positive:
+
+=========================================  ======================  ======================
+Arc, SS                                    Revision B2             Grade's second top
+=========================================  ======================  ======================
+``in_*`` setup                             -12.5 to +44.9 ps       -9.1 to +21.5 ps
+``in_*`` hold                              -11.4 to +7.9 ps        -21.3 to +9.1 ps
+``out_*`` clock to output                  -87.1 to +64.1 ps       -58.0 to +88.5 ps
+``in_ready`` clock to output               -142.0 to 0 ps          -11.4 to +37.4 ps
+``out_ready`` setup                        0 to +42.2 ps           -3.3 to +4.6 ps
+``ring_so`` clock to output                0 to +208.4 ps          -8.2 to 0 ps
+``ring_*`` inputs, setup                   -63.2 to +46.3 ps       -406.8 to +167.0 ps
+``scan_in`` hold                           -194.1 to +126.0 ps     -206.4 to +97.5 ps
+``scan_out`` clock to output               -141.7 to +29.0 ps      -138.8 to +74.4 ps
+=========================================  ======================  ======================
+
+Each top meets its port budgets at sign-off, so these moves are inside
+the budgets of the Port budgets section. ``ring_so`` of revision B2 is up
+to 590.4 ps after ``ring_clk`` at SS, against a 5 ns budget. Revision B2's
+views read back 1.8 ps kinder in setup than its flow, on an OA331x1 whose
+two inputs carry one net, as revision B's do (see the open items below).
 
 Estimates and open items
 ------------------------
@@ -709,7 +780,9 @@ These items are open:
   the read-back reads setup at SS 4.5 ps above the flow, on the same
   path: the open timer and the layout tool take different delays for
   cells whose Liberty tables depend on their other inputs' states. The
-  open timer is the one that sign-off runs (run revb-3).
+  open timer is the one that sign-off runs (run revb-3). Revision B2's
+  views read 1.8 ps above its flow for the same reason (run revb2-1), and
+  the grade's second top's agree with its flow.
 * The top has no TT Liberty. TT figures come from the sign-off run.
 * Crosstalk was not analysed at either level. The subsection below gives
   the nets most exposed and the analysis that the SoC should run.

@@ -2,9 +2,9 @@ revb-1: revision B's first lane and top, and the tile's hold offset
 ===================================================================
 
 The first build of revision B laid out the released lane synthesis anew at
-889 ps in the released outline, with the tile budget tightened by the
-model-to-flat gap of release 1.1's boundary paths (432 ps in, 439 ps out,
-run triage-1g2), and the top on its views with release 1.1's patched RTL
+889 ps in the released outline, with the tile budget meant to be
+tightened by the model-to-flat gap of release 1.1's boundary paths (run
+triage-1g2), and the top on its views with release 1.1's patched RTL
 and the top's existing clock scripts. It had no spare cells yet. Two
 changes to the lane came from run revb-diagnosis:
 
@@ -12,6 +12,13 @@ changes to the lane came from run revb-diagnosis:
   repair (``flow/scripts/scan_reorder.tcl``, which the top already ran);
 * timing repair first sizes cells and swaps Vt alone, and buffers only
   where that falls short.
+
+The constraints wrote that budget as 432 ps of input delay and 439 ps of
+output delay. A delay outside the tile must grow to give time up inside
+it, so these eased the tile's port paths by 12 and 5 ps against half the
+period instead of tightening them by 11.1 and 4.6 ps. Revision B and
+releases 1.3 and 1.4 were laid out and signed off with them. Run revb2-1
+signs off the same tile against 456 and 449 ps.
 
 The lane's hold margin was 6 ps (0.6 ps flow-to-sign-off offset and the
 5.5 ps whole-die flat figure of flat-1) and the top's 3 ps.

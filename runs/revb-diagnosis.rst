@@ -235,7 +235,8 @@ The boundary gap for setup is triage-1g2's, measured on release 1.1 on
 the same boundary paths through the lane's SS model and flat: -14.3 to
 +11.1 ps at the tile inputs and -5.4 to +4.6 ps at its outputs on
 sign-off's extraction (-1.0 to +1.9 and -3.8 to +6.4 ps on the flow's).
-The lane's input budget is tightened by the 11.1 ps.
+The lane's input budget is tightened by the 11.1 ps. (Revision B's
+constraints then eased it instead, as run revb-1 records.)
 
 Revision B predicted
 --------------------

@@ -57,6 +57,9 @@ revb1-1         rev. B1 top  sign-off    +77.4    0      +2.3      n/a (5)     0
 mutants-1       both         mutants     n/a      n/a    n/a       n/a         n/a     n/a
 release-1.4     all eight    release     +19.5,   0      +0.7,     0, n/a (5)  0       5,255,
                                          +77.4           +2.3                          5,575
+revb2-1         both, rev.   sign-off    +19.5,   0      +0.7,     0, 1        0       5,255,
+                B2                       +81.4           +1.9                          5,627
+1g2b-1          top, 833 ps  sign-off    +31.2    0      +9.7      3           0       5,807
 flat-2          both         flat        +24.3    0      +6.9      n/a         n/a     n/a
 flat-1          both         flat        +24.3    0      +4.1      n/a         n/a     n/a
 ==============  ===========  ==========  =======  =====  ========  ==========  ======  ===========

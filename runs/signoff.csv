@@ -29,6 +29,21 @@ rawenc_1g2,setup_slack_ns,0.03766
 rawenc_1g2,synth_cells,26134
 rawenc_1g2,timed_endpoints,45333
 rawenc_1g2,wire_length_um,469177
+rawenc_1g2b,bench_header_latency_cycles,408
+rawenc_1g2b,bench_slice_cycles,297
+rawenc_1g2b,cell_area_um2,5807.32
+rawenc_1g2b,core_area_um2,104845
+rawenc_1g2b,die_area_um2,104845
+rawenc_1g2b,excepted_endpoints,2040
+rawenc_1g2b,exceptions,17
+rawenc_1g2b,hold_slack_ns,0.009733
+rawenc_1g2b,max_delays_ns,0.833
+rawenc_1g2b,period_ns,0.833
+rawenc_1g2b,power_mw,136.593
+rawenc_1g2b,setup_slack_ns,0.031156
+rawenc_1g2b,synth_cells,26151
+rawenc_1g2b,timed_endpoints,45341
+rawenc_1g2b,wire_length_um,463078
 rawenc_eco,bench_header_latency_cycles,408
 rawenc_eco,bench_slice_cycles,297
 rawenc_eco,cell_area_um2,5671.39
@@ -86,6 +101,20 @@ rawenc_lane_revb,setup_slack_ns,0.019548
 rawenc_lane_revb,synth_cells,26056
 rawenc_lane_revb,timed_endpoints,31124
 rawenc_lane_revb,wire_length_um,146246
+rawenc_lane_revb2,bench_header_latency_cycles,408
+rawenc_lane_revb2,bench_slice_cycles,297
+rawenc_lane_revb2,cell_area_um2,5255.4
+rawenc_lane_revb2,core_area_um2,8541.63
+rawenc_lane_revb2,die_area_um2,8742.43
+rawenc_lane_revb2,excepted_endpoints,0
+rawenc_lane_revb2,exceptions,4
+rawenc_lane_revb2,hold_slack_ns,0.000715
+rawenc_lane_revb2,period_ns,0.889
+rawenc_lane_revb2,power_mw,9.07115
+rawenc_lane_revb2,setup_slack_ns,0.019548
+rawenc_lane_revb2,synth_cells,26056
+rawenc_lane_revb2,timed_endpoints,31124
+rawenc_lane_revb2,wire_length_um,146246
 rawenc_revb,bench_header_latency_cycles,408
 rawenc_revb,bench_slice_cycles,297
 rawenc_revb,cell_area_um2,5574.78
@@ -116,3 +145,18 @@ rawenc_revb1,setup_slack_ns,0.077409
 rawenc_revb1,synth_cells,26601
 rawenc_revb1,timed_endpoints,45389
 rawenc_revb1,wire_length_um,440037
+rawenc_revb2,bench_header_latency_cycles,408
+rawenc_revb2,bench_slice_cycles,297
+rawenc_revb2,cell_area_um2,5627.24
+rawenc_revb2,core_area_um2,104845
+rawenc_revb2,die_area_um2,104845
+rawenc_revb2,excepted_endpoints,2040
+rawenc_revb2,exceptions,17
+rawenc_revb2,hold_slack_ns,0.00189
+rawenc_revb2,max_delays_ns,0.889
+rawenc_revb2,period_ns,0.889
+rawenc_revb2,power_mw,126.316
+rawenc_revb2,setup_slack_ns,0.081403
+rawenc_revb2,synth_cells,26021
+rawenc_revb2,timed_endpoints,45405
+rawenc_revb2,wire_length_um,445793

@@ -23,9 +23,10 @@ start = "build/flow/lane/results/asap7/rawenc_lane/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "revision B's tile takes the released tile's place in the top's floorplan"
 
-# Each side of the tile boundary has half the period, and the tile's side
-# gives up what the top's timing through its model read kinder than flat
-# timing on release 1.1's boundary paths (11.1 ps in, 4.6 ps out).
+# The budgets that revision B was signed off with in releases 1.3 and 1.4.
+# They ease the tile's port paths against half the period, where the
+# specification's split gives 456 ps in and 449 ps out; revision B2's lane
+# configuration signs the same tile off against those.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
