@@ -14,7 +14,7 @@ GRADEB_RUNS := workload dense onelane quality backpressure gaps worst saturate c
 
 # ring_reset's steps that capture right after a ring reset: four of the
 # status and two of the defaults
-RING_CAPTURE_STEPS := 18
+RING_CAPTURE_STEPS := 26
 
 # The steps' patch applies to both lines' benches. Each bench then reads
 # its own line's cases: the folder is set here because its line lies in a
@@ -134,12 +134,21 @@ ring-bench: build/revb2/bench/bench build/1g2b/bench/bench $(REVB2_CASES)/.made 
 	exit $$status
 
 # The ring_reset run on the unmended RTL must stop on the first status
-# capture. Two shortened copies of the case reach the defaults captures:
-# without the status steps the run must stop at the update's capture, and
-# without the update's capture as well at the reload's. The grade's bench
-# reads a fixed case folder, so each copy there has a bench of its own.
-RING_BAD_CASES := status update reload
+# capture. Shortened copies of the case reach the later captures: without
+# the ring cycle 1 captures the run must stop at a ring cycle 2 capture, and
+# without those as well at a ring cycle 3 capture, at whichever of its six
+# phases reads the cleared status. Without the status steps the run must
+# stop at the update's capture, and without the update's capture as well at
+# the reload's. The grade's bench reads a fixed case folder, so each copy
+# there has a bench of its own.
+RING_BAD_CASES := status status2 status3 update reload
 ring_bad_filter_status := 1
+ring_bad_filter_status2 := !/^ring_reset_status 1 /
+ring_bad_filter_status3 := !/^ring_reset_status [12] /
+ring_bad_message_status2 := capture in ring cycle 2 after the ring reset: fullness 000000
+ring_bad_message_status3 := capture in ring cycle 3 after the ring reset: fullness 000000
+ring_bad_step_status2 := ring_reset_status
+ring_bad_step_status3 := ring_reset_status
 ring_bad_filter_update := !/^ring_reset_status /
 ring_bad_filter_reload := !/^ring_reset_status / && !(/^ring_reset_defaults / && !dropped++)
 ring_bad_message_status := ring_reset_status (line LINE), capture in ring cycle 1 after the ring reset:

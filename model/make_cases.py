@@ -976,12 +976,12 @@ def ring_reset_captures(case):
                     comment="in_last on beat 50")
     before = case.status()
     assert before.framing_error == 1, "no framing error to keep"
-    # The core sends its status copy again every few ring cycles, and a ring
-    # reset that cleared the status showed it only until the next copy. Each
-    # capture cycle is taken at four phases of that loop, with 0 to 3 idle
+    # The core sends its status copy again about every six ring cycles, and a
+    # ring reset that cleared the status showed it only until the next copy.
+    # Each capture cycle is taken at six phases of that loop, with 0 to 5 idle
     # ring cycles before the ring reset.
     for cycle in range(1, 5):
-        for idle in range(4):
+        for idle in range(6):
             if idle:
                 case.step("ring_idle", idle)
             case.ring_reset_status(cycle, comment="the status kept through a ring reset"
