@@ -10,14 +10,18 @@ changes. ``rawenc_1g2b`` gives SIGNOFF PASS with all 30 checks that apply, again
 the grade's locked limits, and ``rawenc_lane_1g2`` passes again on this
 machine.
 
-The ``ring_reset`` run of the grade's bench carries the same 18 captures
+The ``ring_reset`` run of the grade's bench carries the same 26 captures
 as revision B2's and passes them, with every other run of the grade
 (``make ring-bench``). On release 1.1's RTL it stops at the first status
-capture, and shortened copies stop at each defaults capture (``make
-ring-bench-bad``). The first run of ``rawenc_lane_1g2`` here failed only
-``frozen``, because the released tile's DEF, its start, had not been
-built yet. The top's first sign-off run was stopped for that reason and
-started again after the lane passed.
+capture, and shortened copies stop at a ring cycle 2 and a ring cycle 3
+status capture and at each defaults capture (``make ring-bench-bad``). The
+first run of ``rawenc_lane_1g2`` here failed only ``frozen``, because the
+released tile's DEF, its start, had not been built yet. The top's first
+sign-off run was stopped for that reason and started again after the lane
+passed. Its second ran the bench with the case of 18 captures and passed
+every check; the case then took six phases in place of four (run
+revb2-1), and the third run, with the case of 26 captures, gives the
+figures below.
 
 =====================================  ================  ================
 Figure                                 Release 1.2       Second top

@@ -19,14 +19,15 @@ same lines at 833 ps):
 
    BENCH FAIL ring_reset at cycle 40841 (36308.217 ns): ring_reset_status (line 56), capture in ring
      cycle 1 after the ring reset: fullness 000000 index 0 framing 0 pending 0 refused 0, expected 000280 0 1 0 0
-   BENCH FAIL ring_reset at cycle 51359 (45658.217 ns): ring_reset_defaults (line 71), capture in ring
+   BENCH FAIL ring_reset at cycle 51764 (46018.217 ns): ring_reset_defaults (line 79), capture in ring
      cycle 1 after the ring reset: mode 1 index 3 drain 1234 TL 65536 TH 262144, scale table the default,
      expected the defaults
-   BENCH FAIL ring_reset at cycle 60571 (53848.217 ns): ring_reset_defaults (line 85), capture in ring
+   BENCH FAIL ring_reset at cycle 60976 (54208.217 ns): ring_reset_defaults (line 93), capture in ring
      cycle 1 after the ring reset: mode 0 index 8 drain 8000 TL 2048 TH 4352, scale table the default,
      expected the defaults
 
-The first is a ring reset after a framing error. ``config_ring`` cleared
+The first is a ring reset after a framing error, captured in the first
+ring cycle after it. ``config_ring`` cleared
 its copy of the status on ``ring_rst_n`` and refilled it only from the
 core's next copy, so a capture before that read zeros that belong to no
 decision. The second and third are ring resets that meet a busy
@@ -52,9 +53,9 @@ With ``--ring-reset-captures`` the case generator writes the ``ring_reset``
 run afresh with three more parts, on both revision B2 and the grade's
 second top:
 
-* after a framing error, sixteen ring resets, each followed by a capture
-  in ring cycle 1, 2, 3 or 4 after ``ring_rst_n`` rises, each cycle at four
-  phases of the core's status loop (0 to 3 idle ring cycles before the
+* after a framing error, 24 ring resets, each followed by a capture in
+  ring cycle 1, 2, 3 or 4 after ``ring_rst_n`` rises, each cycle at six
+  phases of the core's status loop (0 to 5 idle ring cycles before the
   reset), all checked against F 0x280, index 0 and the framing error;
 * an accepted update (mode 1, index 3, D 1234), a ring reset three ring
   cycles after it, and a capture in the first ring cycle, checked against
@@ -66,18 +67,30 @@ second top:
 The rest of the run is checked word for word against the model, which
 takes the core's configuration after the last two parts as the one from
 before the ring reset. ``make ring-bench`` passes every run of both lines,
-18 of 18 capture steps in each ``ring_reset`` run, and ``make
+26 of 26 capture steps in each ``ring_reset`` run, and ``make
 ring-bench-four-state`` passes the ``ring_reset`` run of both lines in the
 four-state simulator.
 
-The status captures are weaker than they look. On revision B1's RTL the
-core's next status copy refills the status within about two ring cycles,
-so only some captures read the cleared status. A probe that dropped the
-earlier captures from the case found the run stopping at a ring cycle 2
-capture (one of its four phases), and with the cycle 1 and 2 captures
-dropped, no status capture failed. The cycle 3 and 4 captures therefore
-pass on the unmended RTL at these phases, and the test rests on cycles 1
-and 2.
+A capture reads the cleared status only while the core's next copy has
+not arrived. On revision B1's RTL, with one capture after the framing
+error at 0 to 11 idle ring cycles, a ring cycle 2 capture failed at 1 to 3
+and 7 to 9 idle cycles and a ring cycle 3 capture at 1, 2, 7 and 8, so
+the core copies the status about every six ring cycles. The case first
+took four phases for each ring cycle, and then the ring cycle 3 captures
+never failed on the unmended RTL; it now takes six. Shortened copies of
+the case show each failing there: without the ring cycle 1 captures the
+run stops at a ring cycle 2 capture, and without those as well at a ring
+cycle 3 capture, on both lines (``make ring-bench-bad``):
+
+.. code-block:: text
+
+   BENCH FAIL ring_reset at cycle 41021 (36468.217 ns): ring_reset_status (line 61), capture in ring
+     cycle 2 after the ring reset: fullness 000000 index 0 framing 0 pending 0 refused 0, expected 000280 0 1 0 0
+   BENCH FAIL ring_reset at cycle 42888 (38128.217 ns): ring_reset_status (line 74), capture in ring
+     cycle 3 after the ring reset: fullness 000000 index 0 framing 0 pending 0 refused 0, expected 000280 0 1 0 0
+
+A ring cycle 4 capture comes after the next copy at every phase, so those
+captures pass on the unmended RTL too, as the fault allows.
 
 The four-state reset check reads the status in the first ring cycle after
 power-on (``RING_STATUS_KEPT``) and passes on both new RTLs. On a copy of
@@ -146,7 +159,9 @@ four-state reset check, the floorplan with its 24 spare groups, and every
 SRAM's routed clock 61.0 to 74.0 ps ahead of the registers that drive its
 inputs at FF, over the 58 ps needed.
 
-The verdict lines of both levels:
+A first run of ``rawenc_revb2`` with the case of four phases (18 captures)
+passed every check with the same figures. The run below has the case of
+six phases. The verdict lines of both levels:
 
 .. code-block:: text
 
