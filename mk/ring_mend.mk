@@ -115,3 +115,16 @@ ci-groups-ring: $(REVB2_LANE_DESIGN) $(GRADEB_DESIGN)
 
 .PHONY: ring-designs
 ring-designs: $(REVB2_LANE_DESIGN) $(REVB2_DESIGN) $(GRADEB_DESIGN)
+
+# Power-on probe of both lines and of release 1.1's RTL: the ring's status
+# and the first reload with ring_rst_n released after one to four ring
+# edges. It prints a table, and fails only on a run without a readable
+# result.
+.PHONY: power-on-probe
+power-on-probe: $(REVB2_RTL_DIR)/.patched $(GRADEB_RTL_DIR)/.patched $(ECO_RTL_DIR)/.patched
+	$(REVB2_SOURCES) DEFINES='SRAM_CLOCK_CHECK SLICE_NUMBER RING_STATUS_KEPT' OUT=build/probe/power_on_revb2 \
+	  SIM4='$(SIM4)' VERILATOR='$(VERILATOR)' scripts/power_on_probe.sh $(REVB_PERIOD_NS)
+	$(GRADEB_SOURCES) DEFINES='SRAM_CLOCK_CHECK RING_STATUS_KEPT' OUT=build/probe/power_on_1g2b \
+	  SIM4='$(SIM4)' VERILATOR='$(VERILATOR)' scripts/power_on_probe.sh $(GRADE_PERIOD_NS)
+	RTL='$(ECO_RTL_DIR)/*.v' MODELS='tb/models/ICGx1_ASAP7_75t_L.v eco/models/*.v' DEFINES=SRAM_CLOCK_CHECK \
+	  OUT=build/probe/power_on_release_1.1 SIM4='$(SIM4)' VERILATOR='$(VERILATOR)' scripts/power_on_probe.sh $(REVB_PERIOD_NS)

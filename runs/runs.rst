@@ -60,6 +60,7 @@ release-1.4     all eight    release     +19.5,   0      +0.7,     0, n/a (5)  0
 revb2-1         both, rev.   sign-off    +19.5,   0      +0.7,     0, 1        0       5,255,
                 B2                       +81.4           +1.9                          5,627
 1g2b-1          top, 833 ps  sign-off    +31.2    0      +9.7      3           0       5,807
+power-on-1      top RTL      probe       n/a      n/a    n/a       n/a         n/a     n/a
 flat-2          both         flat        +24.3    0      +6.9      n/a         n/a     n/a
 flat-1          both         flat        +24.3    0      +4.1      n/a         n/a     n/a
 ==============  ===========  ==========  =======  =====  ========  ==========  ======  ===========
