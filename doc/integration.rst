@@ -257,8 +257,10 @@ In scan test (``test_mode`` at 1) the core reset comes straight from
 #. Start ``clk`` and ``ring_clk``, and hold ``rst_n`` and ``ring_rst_n``
    low. ``rst_n`` must be low across at least two rising edges of ``clk``,
    so that the synchronizer is sure to see it.
-#. Release ``ring_rst_n`` at a ``ring_clk`` edge. A ring strobe in the next
-   ring cycle is taken.
+#. Once both resets have been low across four rising edges of ``ring_clk``,
+   release ``ring_rst_n`` at a ``ring_clk`` edge. Only then have the ring's
+   synchronizers and its copy of the status taken the core's reset values.
+   A ring strobe in the next ring cycle is taken.
 #. If the defaults do not suit, shift the configuration in (486 cycles of
    ``ring_shift``, chain bit 0 first) and pulse ``ring_update``. The
    pending bit stays at 1 while the core is in reset.

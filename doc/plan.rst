@@ -444,8 +444,9 @@ to zero, and the core raises a reload request that holds until a
 configuration has arrived. The first slice after the reset is coded only
 after the reload, at the configured index. In revisions B1 and B2 the
 reset also returns the slice number to 0. In revision B2 and the grade's
-second top it clears the ring's copy of the status, which it reaches
-through a two-flop synchronizer on ``ring_clk``.
+second top a core reset that spans a rising edge of ``ring_clk`` also
+clears the ring's copy of the status, which it reaches through a two-flop
+synchronizer on ``ring_clk``.
 
 ``ring_rst_n`` is synchronous to ``ring_clk`` and timed like the other ring
 ports, so a strobe in the first cycle after it is taken. A ring reset alone
